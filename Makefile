@@ -50,16 +50,31 @@ engine-final: engine-place reasm-final
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then sign-off of the partition and the top, each
-# with its own folder, and the own checks. Every step runs, and the target fails at the end if
-# any of them failed.
-signoff: engine-final
-	status=0; \
-	signoff run signoff/gse_reasm.toml -D tree=$(BUILD_ROOT) --out $(OUT)/signoff/gse_reasm || status=1; \
-	signoff run signoff/gse_engine.toml -D tree=$(BUILD_ROOT) --out $(OUT)/signoff/gse_engine || status=1; \
-	$(MAKE) -f scripts/signoff_checks.mk TREE=$(BUILD_ROOT) own-checks || status=1; \
-	$(MAKE) xcheck XCHECK_NETLIST="$(BUILD_ROOT)/gse_engine/final.v $(BUILD_ROOT)/gse_reasm/final.v" || status=1; \
-	$(MAKE) scan-sim REASM_SCAN_DB=$(BUILD_ROOT)/gse_reasm/final.odb ENGINE_SCAN_DB=$(BUILD_ROOT)/gse_engine/final.odb || status=1; \
-	exit $$status
+# with its own folder, and the own checks. The partition's sign-off runs beside the top's stages
+# after placement, and the top's after the partition's, whose whole run it reads. Every step
+# runs (make -k), and the target fails at the end if any of them failed. Run it as
+# make -j2 signoff: two stages side by side, each with NUM_CORES threads.
+SIGNOFF_CORES ?= 6
+.PHONY: signoff-steps signoff-reasm signoff-engine signoff-own signoff-xcheck signoff-scan
+signoff:
+	$(MAKE) -k signoff-steps
+
+signoff-steps: signoff-reasm signoff-engine signoff-own signoff-xcheck signoff-scan
+
+signoff-reasm: reasm-final
+	signoff run signoff/gse_reasm.toml -D tree=$(BUILD_ROOT) -j $(SIGNOFF_CORES) --out $(OUT)/signoff/gse_reasm
+
+signoff-engine: engine-final signoff-reasm
+	signoff run signoff/gse_engine.toml -D tree=$(BUILD_ROOT) -j $(SIGNOFF_CORES) --out $(OUT)/signoff/gse_engine
+
+signoff-own: engine-final
+	$(MAKE) -f scripts/signoff_checks.mk TREE=$(BUILD_ROOT) own-checks
+
+signoff-xcheck: engine-final
+	$(MAKE) xcheck XCHECK_NETLIST="$(BUILD_ROOT)/gse_engine/final.v $(BUILD_ROOT)/gse_reasm/final.v"
+
+signoff-scan: engine-final
+	$(MAKE) scan-sim REASM_SCAN_DB=$(BUILD_ROOT)/gse_reasm/final.odb ENGINE_SCAN_DB=$(BUILD_ROOT)/gse_engine/final.odb
 
 # HAND-OFF VIEWS
 # GDS, abstract, Liberty for each corner, netlist, parasitics and the constraints of every mode.

@@ -38,8 +38,40 @@ if {$partitions ne {u_reasm0 u_reasm1 u_reasm2 u_reasm3}} {
 }
 
 # PARASITICS
-# Each level's extraction, the partition's once for each instance. A load set by the SDC is only
-# timed right once the parasitics are read again after it.
+# Each level's extraction, the partition's once for each instance. Sign-off's slow corner counts the
+# extracted capacitance 1.12 times and its fast corner 0.88 times, so each SPEF is read through a
+# copy whose unit line carries the corner's factor.
+set cap_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+proc scaled_spef {spef} {
+  global tree corner cap_scale
+  if {$cap_scale == 1.0} {
+    return $spef
+  }
+  set copy $tree/checks/flat_timing/[file tail [file dirname $spef]]_$corner.spef
+  file mkdir [file dirname $copy]
+  set in [open $spef]
+  set out [open $copy w]
+  set done 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      puts $out "*C_UNIT [expr {$value * $cap_scale}] $unit"
+      fcopy $in $out
+      set done 1
+      break
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {!$done} {
+    error "$spef has no *C_UNIT line"
+  }
+  return $copy
+}
+set top_spef [scaled_spef $top_spef]
+set partition_spef [scaled_spef $partition_spef]
+
+# A load set by the SDC is only timed right once the parasitics are read again after it.
 proc read_parasitics {} {
   global top_spef partition_spef partitions
   read_spef $top_spef

@@ -41,6 +41,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# STRUCTURE
+# The router links' reserved bits, as the GSE engine interface note defines them under "Router
+# links": bits 63 to 48 of both descriptor beats are driven 0, and the route decision's bits
+# marked 0 are ignored on input.
+[[allow]]
+what = "constant_output"
+names = ["rtr_desc_data[48]", "rtr_desc_data[49]", "rtr_desc_data[50]", "rtr_desc_data[51]", "rtr_desc_data[52]", "rtr_desc_data[53]", "rtr_desc_data[54]", "rtr_desc_data[55]", "rtr_desc_data[56]", "rtr_desc_data[57]", "rtr_desc_data[58]", "rtr_desc_data[59]", "rtr_desc_data[60]", "rtr_desc_data[61]", "rtr_desc_data[62]", "rtr_desc_data[63]"]
+reason = "bits 63 to 48 of both descriptor beats are reserved and driven 0 (GSE engine interface, Router links)"
+
+[[allow]]
+what = "unread_input"
+names = ["rtr_route_data[7]", "rtr_route_data[11]", "rtr_route_data[12]", "rtr_route_data[13]", "rtr_route_data[14]", "rtr_route_data[15]", "rtr_route_data[17]", "rtr_route_data[18]", "rtr_route_data[19]", "rtr_route_data[20]", "rtr_route_data[21]", "rtr_route_data[22]", "rtr_route_data[23]", "rtr_route_data[24]", "rtr_route_data[25]", "rtr_route_data[26]", "rtr_route_data[27]", "rtr_route_data[28]", "rtr_route_data[29]", "rtr_route_data[30]", "rtr_route_data[31]", "rtr_route_data[32]", "rtr_route_data[33]", "rtr_route_data[34]", "rtr_route_data[35]", "rtr_route_data[36]", "rtr_route_data[37]", "rtr_route_data[38]", "rtr_route_data[39]", "rtr_route_data[40]", "rtr_route_data[41]", "rtr_route_data[42]", "rtr_route_data[43]", "rtr_route_data[44]", "rtr_route_data[45]", "rtr_route_data[46]", "rtr_route_data[47]", "rtr_route_data[48]", "rtr_route_data[49]", "rtr_route_data[50]", "rtr_route_data[51]", "rtr_route_data[52]", "rtr_route_data[53]", "rtr_route_data[54]", "rtr_route_data[55]", "rtr_route_data[56]", "rtr_route_data[57]", "rtr_route_data[58]", "rtr_route_data[59]", "rtr_route_data[60]", "rtr_route_data[61]", "rtr_route_data[62]", "rtr_route_data[63]"]
+reason = "the route decision's reserved bits 7, 15 to 11 and 63 to 17 are ignored on input (GSE engine interface, Router links)"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
@@ -119,7 +133,7 @@ reason = "the scan sides of the core and APB test muxes release their resets thr
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "apb_rst_n", "dmd_rst_n"]
+from = ["core_rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "in test mode every synchronized reset follows its pin to the registers of its domain and to the partitions, and the tester holds the pins still through shift and capture"
 

@@ -1,5 +1,6 @@
 # Timing and electrical ECO on the routed database, on parasitics extracted as sign-off extracts
-# them.
+# them, in the functional constraints. The shift mode's hold pass and the routing follow in
+# eco_route.tcl, which takes this stage's database with the old wires still on it.
 set ::clock_tree_built 1
 set input $::env(BUILD)/9_route.odb
 source flow/scripts/load.tcl
@@ -12,7 +13,7 @@ set_propagated_clock [all_clocks]
 set spef $::env(BUILD)/eco.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
-read_spef $spef
+read_corner_spef $spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -45,33 +46,4 @@ foreach entry $placed {
   }
 }
 global_connect
-
-# Every signal wire goes, and the router connects the nets again within their global routes.
-# With the untouched nets' wires kept, the router stopped on its own off-grid access to SRAM pins
-# and ports (DRT-1010), and with those nets rerouted too it started from 569,230 violations.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/eco_congestion.rpt
-
-# DETAILED ROUTE, ANTENNAS AND FILL
-set violations $::env(BUILD)/reports/eco_drc.rpt
-detailed_route -output_drc $violations -verbose 1
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_route -output_drc $violations -verbose 1
-  incr rounds
-}
-check_antennas -report_file $::env(BUILD)/reports/eco_antennas.txt
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-if {![design_is_routed]} {
-  error "unrouted nets remain after the ECO"
-}
-write_db $::env(BUILD)/10_eco.odb
+write_db $::env(BUILD)/10_eco_placed.odb

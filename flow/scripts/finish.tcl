@@ -17,7 +17,7 @@ write_sdc -no_timestamp $::env(BUILD)/final.sdc
 source flow/scripts/via_resistance.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(BUILD)/final.spef
-read_spef $::env(BUILD)/final.spef
+read_corner_spef $::env(BUILD)/final.spef
 report_clock_latencies "routed, extracted"
 set summary [open $::env(BUILD)/reports/final.txt w]
 puts $summary "func_w routed, parasitics extracted, clocks propagated"

@@ -33,3 +33,12 @@ if {[info exists mode]} {
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/scripts/corner_rc.tcl
+
+# REPAIR CELLS
+# The platform's dont-use cells, and the size-1 buffer: on the routed partition a size-1 fanout
+# buffer drove 0.21 pF with a 1.3 ns slew on the worst path (reasm-route-04).
+set_dont_use $::env(DONT_USE_CELLS)
+foreach cell $::env(REPAIR_DONT_USE) {
+  set_dont_use [get_lib_cells $cell]
+}

@@ -6,3 +6,7 @@ foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 
     set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
   }
 }
+
+# Sourced after the platform's RC settings, which hold for every corner: each corner's
+# capacitance factor goes back on top of them.
+apply_corner_rc

@@ -14,7 +14,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set corner $::env(CORNERS)
 set spef $::env(BUILD)/views/$::env(DESIGN_NAME)_$corner.spef
 write_spef $spef
-read_spef $spef
+read_corner_spef $spef
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $::env(BUILD)/views/$::env(DESIGN_NAME)_$corner.lib

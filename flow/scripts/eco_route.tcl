@@ -1,0 +1,68 @@
+# The ECO's second session: hold in the shift mode on the functionally repaired database, then
+# every net routed again. The functional constraints exclude the crossings from hold, but in shift
+# both sides of a crossing run on scan_clk; the pass after the tree fixed them on estimated
+# parasitics, and on the routed layout the partition missed shift hold by 0.204 ns and the top by
+# 0.732 ns at sign-off (reasm-route-04, engine-route-01). The nets that the functional repair
+# changed carry their old wires into this session's extraction; every wire is redrawn after it.
+set ::clock_tree_built 1
+set input $::env(BUILD)/10_eco_placed.odb
+set mode shift
+source flow/scripts/load.tcl
+source flow/scripts/via_resistance.tcl
+set_propagated_clock [all_clocks]
+
+set spef $::env(BUILD)/eco_shift.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_corner_spef $spef
+report_worst_slack -min
+report_worst_slack -max
+
+remove_fillers
+set placed {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed [$inst getName]
+  }
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
+foreach name $placed {
+  [[ord::get_db_block] findInst $name] setPlacementStatus LOCKED
+}
+detailed_placement
+foreach name $placed {
+  [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+}
+global_connect
+report_worst_slack -min
+
+# Every signal wire goes, and the router connects the nets again within their global routes.
+# With the untouched nets' wires kept, the router stopped on its own off-grid access to SRAM pins
+# and ports (DRT-1010), and with those nets rerouted too it started from 569,230 violations.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/eco_congestion.rpt
+
+# DETAILED ROUTE, ANTENNAS AND FILL
+set violations $::env(BUILD)/reports/eco_drc.rpt
+detailed_route -output_drc $violations -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_route -output_drc $violations -verbose 1
+  incr rounds
+}
+check_antennas -report_file $::env(BUILD)/reports/eco_antennas.txt
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+  error "unrouted nets remain after the ECO"
+}
+write_db $::env(BUILD)/10_eco.odb
