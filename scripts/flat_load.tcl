@@ -101,6 +101,30 @@ proc ::clock_arrival::macros {} {
 
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints/gse_engine"}]
 source [need $sdc_dir/$mode.sdc]
+
+# The partition's own clock crossings. Inside each partition the carrier clock and the core clock
+# meet at the input FIFO's synchronizers and the reset synchronizers, which the partition's
+# constraints bound to one core period with no hold check. The top's constraints have no path
+# between those clocks outside the partitions and so no such exception; the flat session takes
+# the partition's clock-to-clock exceptions of the same mode as they are written, with the
+# partition's own periods.
+set partition_sdc [need [file dirname $sdc_dir]/gse_reasm/$mode.sdc]
+set fh [open $partition_sdc]
+set partition_lines [split [read $fh] "\n"]
+close $fh
+namespace eval ::partition_sdc {}
+set partition_exceptions 0
+foreach line $partition_lines {
+  if {[regexp {^set [a-z_]+_period } $line]} {
+    namespace eval ::partition_sdc $line
+  } elseif {[regexp {^set_(max_delay|false_path) .*-from \[get_clocks [^]]+\] -to \[get_clocks [^]]+\]} $line]} {
+    namespace eval ::partition_sdc $line
+    incr partition_exceptions
+  }
+}
+if {$mode ne "shift" && $partition_exceptions == 0} {
+  error "no clock-to-clock exception found in $partition_sdc"
+}
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock
