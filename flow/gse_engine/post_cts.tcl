@@ -46,7 +46,10 @@ foreach pin $pins {
   # The path runs north from the root, then along the band under the partitions.
   set length [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
   set own [expr {max(1, int(ceil(double($length) / $step)))}]
-  set net $root_net
+  # Each chain starts with a buffer beside the root, so that the test mux's gate drives four
+  # inputs nearby and not four wires of a step each: with the first buffers a step away it drove
+  # 0.33 pF at a 1.04 ns slew and took 1.0 ns (engine-route-01).
+  set net [trunk_buffer $block $buffer_master $root_net $root_x $root_y]
   for {set index 1} {$index <= $stages} {incr index} {
     set travelled [expr {min($length, $index * $length / $own)}]
     set rise [expr {min($travelled, abs($pin_y - $root_y))}]
@@ -68,7 +71,7 @@ foreach pin $pins {
     set old $upstream
   }
 }
-puts "Partition clock trunk: $stages buffers a partition, $trunk_buffers in all"
+puts "Partition clock trunk: [expr {$stages + 1}] buffers a partition, $trunk_buffers in all"
 
 # REGISTER TREE PADDING
 # The top's registers are brought to the partitions' registers: each clock net of the top gets
