@@ -42,7 +42,7 @@ bench: ci-bench
 BACKEND = $(MAKE) -f flow/backend.mk
 
 .PHONY: reasm-final engine-final handoff
-reasm-final: reasm-place
+reasm-final: reasm-place reasm-abstract
 	$(BACKEND) LEVEL=gse_reasm BUILD=$(BUILD_ROOT)/gse_reasm final views
 
 engine-final: engine-place reasm-final

@@ -22,6 +22,10 @@ flow-outline: reasm-synth engine-synth
 $(REASM_STAGES): flow-outline
 	$(STAGES) LEVEL=gse_reasm BUILD=$(BUILD_ROOT)/gse_reasm $(patsubst reasm-%,%,$@)
 
+# Under make -j, the partition's stages run one after another, since each make of a level
+# reads and writes the same stamps and databases.
+reasm-abstract reasm-report reasm-picture: reasm-place
+
 # The top places the partition's abstract.
 $(ENGINE_STAGES): flow-outline reasm-abstract
 	$(STAGES) LEVEL=gse_engine BUILD=$(BUILD_ROOT)/gse_engine $(patsubst engine-%,%,$@)

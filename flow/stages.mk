@@ -33,11 +33,12 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 SCRIPTS = flow/scripts
 LEVEL_SCRIPTS = flow/$(LEVEL)
 
-# A stage is redone when the content of its inputs changes, not their time stamps.
+# A stage is redone when the content of its inputs changes, not their time stamps. Each
+# evaluation writes its own temporary file, since two makes on one level may read a stamp at once.
 define stamp
 	@mkdir -p $(BUILD)
-	@( printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); cat $(1) ) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+	@new=$@.$$$$$$$$; ( printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); cat $(1) ) | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@ changed"; fi
 endef
 
 define run_stage
