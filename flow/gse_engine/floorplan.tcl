@@ -117,6 +117,13 @@ for {set index 0} {$index < [llength $partitions] - 1} {incr index} {
   set east [[lindex $partitions [expr {$index + 1}]] getBBox]
   odb::dbBlockage_create $block [$west xMax] $partition_bottom [$east xMin] [$core yMax]
 }
+# The row under the partitions stays empty. Its upper rail runs along the partitions' south edge,
+# where the grid leaves out the vias that would touch a partition, so that rail is fed only from
+# the channels, up to 600 um away: cells in that row saw a VSS drop of 1.96% against the 1.5%
+# limit at sign-off (engine-route-01, ir).
+set row_dbu [expr {round($row_height * $dbu)}]
+odb::dbBlockage_create $block [[[lindex $partitions 0] getBBox] xMin] [expr {$partition_bottom - $row_dbu}] \
+  [[[lindex $partitions end] getBBox] xMax] $partition_bottom
 
 # PINS
 # Carriers enter above their partition at the north edge, the router and APB leave at the east
