@@ -71,7 +71,9 @@ signoff-own: engine-final
 	$(MAKE) -f scripts/signoff_checks.mk TREE=$(BUILD_ROOT) own-checks
 
 signoff-xcheck: engine-final
-	$(MAKE) xcheck XCHECK_NETLIST="$(BUILD_ROOT)/gse_engine/final.v $(BUILD_ROOT)/gse_reasm/final.v"
+	mkdir -p $(BUILD_ROOT)/checks
+	printf '%s\n' $(BUILD_ROOT)/gse_engine/final.v $(BUILD_ROOT)/gse_reasm/final.v > $(BUILD_ROOT)/checks/final_netlists.txt
+	XCHECK_DIR=$(BUILD_ROOT)/checks/xcheck $(MAKE) xcheck XCHECK_NETLIST=$(BUILD_ROOT)/checks/final_netlists.txt
 
 signoff-scan: engine-final
 	$(MAKE) scan-sim REASM_SCAN_DB=$(BUILD_ROOT)/gse_reasm/final.odb ENGINE_SCAN_DB=$(BUILD_ROOT)/gse_engine/final.odb
