@@ -46,4 +46,8 @@ foreach entry $placed {
   }
 }
 global_connect
+
+# The changed nets get global routes, which the second session keeps for the nets that it does not
+# change; their old wires stay until then.
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/eco_congestion_func.rpt
 write_db $::env(BUILD)/10_eco_placed.odb

@@ -25,6 +25,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend placed [$inst getName]
   }
 }
+global_route -start_incremental
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
 foreach name $placed {
   [[ord::get_db_block] findInst $name] setPlacementStatus LOCKED
@@ -36,12 +37,12 @@ foreach name $placed {
 global_connect
 report_worst_slack -min
 
-# Every signal wire goes, and the nets are routed again from a global route of the whole
-# design, with the settings of the global route stage. With the untouched nets' wires kept, the
-# router stopped on its own off-grid access to SRAM pins and ports (DRT-1010), and with those nets
-# rerouted too it started from 569,230 violations. An incremental global route in this session
-# leaves out the nets that the functional repair made in the first session, which then stay
-# unrouted.
+# Every signal wire goes, and the router connects the nets again within their global routes:
+# those of the routed database, of the first session's changes and of this session's. With the
+# untouched nets' wires kept, the router stopped on its own off-grid access to SRAM pins and ports
+# (DRT-1010), and with those nets rerouted too it started from 569,230 violations. A new global
+# route of the whole design took other paths than the global route stage had repaired for, and
+# the partition's trial ECO came out at -2.35 ns with slews of 3.3 ns.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
@@ -49,12 +50,7 @@ foreach net [[ord::get_db_block] getNets] {
     odb::dbWire_destroy $wire
   }
 }
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $::env(BUILD)/reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/eco_congestion.rpt
 
 # DETAILED ROUTE, ANTENNAS AND FILL
 set violations $::env(BUILD)/reports/eco_drc.rpt
