@@ -54,3 +54,41 @@ Own checks on this tree
 
 Other modes and corners of the own checks, the four-state check and idle power on the final
 netlists were not run.
+
+The rest of the top's sign-off on this layout (engine-full-01)
+--------------------------------------------------------------
+
+``signoff run signoff/gse_engine.toml -D tree=build/final --only gatesim,size,equiv,rtl,crossings,
+power,ir,drc,lvs,constrained,levels,goals`` ran later on the same layout, from a clean checkout of
+e743f85. What it found decided four fixes in the flow and the configuration:
+
+* equiv failed: the two enable flops of the core test mux (``u_clocks.u_core_test_mux.enable0_q``
+  and ``enable1_q``, falling-edge flops) had moved to the rising edge. The script that ties a
+  clock mux's flops to their gate's clock looked for the flop's inverter only on the flop's own
+  clock net, and the tree had put a buffer between them. Reading the clock pins' inversions on
+  this tree's database shows both flops with none, against one in their names' edge; the fixed
+  script, run on the same placement, gives both one and checks every move.
+* ir failed on VSS: 1.96% (23.5 mV) against 1.5%, in the row right under ``u_reasm1`` around
+  x = 1,850 to 1,890 um, 179 nodes over 18 mV of 153,113. That row's upper rail runs along the
+  partitions' south edge, where the grid has no vias into the partitions' keep-out, so it is fed
+  from the channels only. The row now stays empty.
+* lvs failed on one short, VDD with ``net31876`` at (3268.56, 240.03) um, one of the four
+  violations that the detailed router left after its 12 passes.
+* crossings failed on one item: the shift-mode entry named ``dmd_rst_n``, which the functional
+  entry before it already takes; the entry now names the core and APB resets only.
+* Passed: size, constrained, power (the partitions counted at their own 42.71 mW each), gatesim
+  (bench on the synthesized and the final netlist), rtl.
+
+Own checks read again on this layout
+------------------------------------
+
+* Flat timing, func_w at the slow corner, with the partition's clock-to-clock exceptions and the
+  corner capacitance factors (scripts of ed647bb): setup -1.12 ns inside the partitions (the
+  partition's own -1.119 ns), -0.58 ns on the top's bound from ``u_apb_regs.count_index`` into
+  ``u_counters`` (a ``set_max_delay`` of one core period), hold -0.07 ns on scan inputs of
+  ``u_store.u_xbar``. Without the partition's exceptions the flat session had timed the
+  partitions' reset synchronizers across the carrier and core clocks (-7.44 ns, -4.93 ns).
+* Four-state check on the final netlists of both levels (xcheck-02): no unknown control output
+  after reset, 1,200 samples over 5 us.
+* Scan shift simulation of the top's final database with the partition's (scan-sim-02): all 20
+  chains intact, 3,409 shift cycles.

@@ -101,9 +101,11 @@ foreach inst $banks {
 
 # KEEP-OUTS
 # No cell stands in the channels between partitions, which carry the crossbar's wires, nor within
-# the halo of a bank.
+# the halo of a bank. Rows stop 2 um short of every block: rows that ran up to a bank put their
+# Metal1 rails within the bank's Metal1 spacing, 344 faults of rule M1.b at sign-off
+# (engine-full-01).
 set halo $::env(MACRO_HALO)
-cut_rows -halo_width_x 0 -halo_width_y 0
+cut_rows -halo_width_x 2 -halo_width_y 2
 foreach inst $banks {
   set box [$inst getBBox]
   set halo_dbu [expr {round($halo * $dbu)}]
