@@ -176,3 +176,11 @@ proc pad_tree {block master net arrival target delay shift} {
 pad_tree $block $delay_master $root_net $arrival $target $buffer_delay 0.0
 puts "Register tree padding: $pads buffers"
 estimate_parasitics -placement
+
+# LEGALIZATION
+# The padding buffers stand at their nets' drivers, and with every cell's one-site padding the
+# legalizer found no site within its default reach (500 sites, 100 rows) for five of them in the
+# first build with the corner capacitance factors. Here they may move up to 1 mm; the stage then
+# legalizes again with the same padding.
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {1000 1000}
