@@ -47,10 +47,15 @@ proc scaled_spef {spef} {
   if {$cap_scale == 1.0} {
     return $spef
   }
-  set copy $tree/checks/flat_timing/[file tail [file dirname $spef]]_$corner.spef
+  # The copies are shared by the checks that use this file, which may run side by side: one is
+  # kept while it is newer than its SPEF, and each writer renames its own file into place.
+  set copy $tree/checks/spef/[file tail [file dirname $spef]]_$corner.spef
+  if {[file exists $copy] && [file mtime $copy] >= [file mtime $spef]} {
+    return $copy
+  }
   file mkdir [file dirname $copy]
   set in [open $spef]
-  set out [open $copy w]
+  set out [open $copy.[pid] w]
   set done 0
   while {[gets $in line] >= 0} {
     if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
@@ -64,8 +69,10 @@ proc scaled_spef {spef} {
   close $in
   close $out
   if {!$done} {
+    file delete $copy.[pid]
     error "$spef has no *C_UNIT line"
   }
+  file rename -force $copy.[pid] $copy
   return $copy
 }
 set top_spef [scaled_spef $top_spef]
