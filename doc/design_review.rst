@@ -75,14 +75,14 @@ and other results name the run that gave them.
      - high
      - Under ``test_mode`` each synchronized reset follows its pin. Synchronizer and clock-mux
        flops stay out of the chains. Test entry keeps ``core_fast_clk`` running.
-     - the scan shift simulation passes on all 20 chains of the placed design with the resets held inactive (run scan-sim-01). The crossings check passes in shift on both levels' synthesized netlists, the only netlists that it searches in shift, and in func_w and func_n on the routed partition (reasm-route-04). The reset-synchronizer and clock-mux flops are plain ``sg13g2_dfrbpq_1``, outside every chain
+     - the scan shift simulation passes on all 20 chains of the placed design with the resets held inactive (run scan-sim-01), and of the routed top on the routed partitions (scan-sim-02, engine-route-01). The crossings check passes in shift on both levels' synthesized netlists, the only netlists that it searches in shift, and in func_w and func_n on the routed partition (reasm-route-04, reasm-route-05) and the routed top (engine-route-01, with the configuration of ac7d6ab). The reset-synchronizer and clock-mux flops are plain ``sg13g2_dfrbpq_1``, outside every chain
    * - R9
      - With the top and the carrier FIFOs clocked while idle, idle power is about 20% of the
        workload's against a limit of 15%.
      - medium
      - The top's logic is gated by group and the FIFO storage through per-entry gates, so an
        idle engine clocks only port registers, synchronizers and wake logic.
-     - idle 9.4% of workload on the synthesized netlists (run idle-power-01, an estimate without parasitics)
+     - idle 8.6% of workload (23.45 mW against 271.62 mW of standard cells) on the final netlists of both levels with their extracted parasitics (run idle-power-02, on engine-route-01 and reasm-route-04); 9.4% on the synthesized netlists (idle-power-01)
    * - R10
      - The SRAM's clock-to-output at the slow corner leaves about 0.65 ns for 1.5 to 2.3 mm of
        wire from a bank to the re-encapsulator.

@@ -29,6 +29,8 @@ reasm-route-02   gse_reasm   572c3bf  routed, GDS         -0.612    -14.02    -0
 reasm-route-03   gse_reasm   b083f15  routed, GDS         -0.624    -11.15    -0.100     0         not run     not run
 reasm-route-04   gse_reasm   a029f58  routed, ECO, GDS    -1.119    -21.06    -0.204     0         0           1,021,600
 engine-route-01  gse_engine  4e60399  routed, GDS         -0.998    -147.7    -0.732     0         4 (router)  not read
+reasm-route-05   gse_reasm   211f437  routed, ECO, GDS    -0.389    -0.389    +0.054     0         0           1,044,400
+engine-route-02  gse_engine  0a1ad06  global route        -1.650    -439.5    +0.020     149       not routed  not read
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -39,6 +41,12 @@ start at 52%, and ``reasm-04.rst`` and ``engine-04.rst`` record those runs. engi
 engine-06 place engine-04's floorplan at target densities of 0.72 and 0.80. reasm-06 and engine-07
 build both levels in one tree with the trimmed top and the partition's egress fixes
 (``engine-07.rst``); their logs do not give the final overflow of global placement.
+
+reasm-route-05 and engine-route-02 are the build of ``make -j2 signoff`` from a clean checkout, with
+sign-off's corner capacitance factors in the flow (``eco-trial-01.rst``); engine-route-02's
+figures are the flow's after the tree (setup, TNS, hold) and global route's overflow in gcells,
+where the stage stopped. ``engine-route-01.rst`` also records the rest of that layout's sign-off
+(engine-full-01).
 
 From reasm-route-04 on, the flow's stages after placement carry the commit of their scripts;
 the RTL is that of d33ef65. ``engine-tree-01.rst`` records the trials of the top's clock tree,
@@ -57,6 +65,14 @@ xcheck-01      gse_engine  f8a356c  RTL, synthesized                 no unknown 
 scan-sim-01    both        f8a356c  partition placed, top globally   all 20 chains intact
                                     placed
 idle-power-01  gse_engine  3bdf452  synthesized                      idle 5.92 mW, 9.4% of workload (62.69 mW)
+xcheck-02      both        ed647bb  final (engine-route-01)          no unknown control output after reset
+scan-sim-02    both        ed647bb  final (engine-route-01)          all 20 chains intact, 3,409 shift cycles
+idle-power-02  both        ac7d6ab  final with parasitics            idle 23.45 mW, 8.6% of workload (271.62 mW)
+flat-02        both        ac7d6ab  final (engine-route-01)          targets pass; flat timing and clock tree
+                                                                     fail (``tb/pending``)
 =============  ==========  =======  ===============================  ==========================================
 
-Each of these records also shows its check failing on a bad input.
+The records of xcheck-01, scan-sim-01 and idle-power-01 each show their check failing on a bad
+input; the later rows ran the same scripts. flat-02 is the own sign-off checks on build/final in
+every mode and corner (``engine-route-01.rst``); the flat timing and clock tree records of
+engine-route-01 show those checks failing.

@@ -36,3 +36,8 @@ latency, and the 2 ns of padding that it calls for at the top, cost the top inse
 partition (the gated branches' own depth, not a delay chain on the register branch), padding
 spread along the nets rather than at their drivers, and the top's placement density read
 against the factor's extra repair.
+
+``engine-route-02_tree.png`` shows the top after the tree: the band under the partitions is
+filled most densely between the second and third packet-buffer banks, where global routing
+overflowed, while the band's west end above the first bank stays nearly empty: the placer's
+density target of 0.72 is met on average and not where the logic gathers.

@@ -14,13 +14,12 @@ The design holds 20 SRAMs of the kit.
 
 The picture is the routed top level of run engine-route-01: the four routed partitions along the
 north edge, the top's logic in the band beneath and the packet-buffer banks on the south edge.
-The routed partition of reasm-route-04 is in `runs/gse_reasm_routed.png`.
+The routed partition of reasm-route-04 is in `runs/gse_reasm_routed.png`, and the top of the
+clean build after its tree (engine-route-02) in `runs/engine-route-02_tree.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels have been through scan, clock tree and routing in
-one build tree (build/final), and both have a GDS. The partition has a whole sign-off run. Open sign-off items stand
-in `tb/pending` with their figures.
+The design is **not signed off**. Open items stand in `tb/pending` with their figures.
 
 - **RTL freeze.** The RTL is frozen at the RTL of commit d33ef65, which every run since engine-07
   used. From the freeze on, coverage runs in CI (99.3% of lines and 97.3% of branches in the
@@ -28,13 +27,26 @@ in `tb/pending` with their figures.
   review or a failing test, given in its commit. A pipelined CRC update was tried and held back,
   since it gained 0.05 to 0.08 ns on the CRC endpoints at placement and the routed partition's
   worst path is elsewhere.
-- **Partition** (reasm-route-04): LVS, DRC, antenna, equivalence, crossings, the bench on the
-  final netlist, power, IR drop, clocks and coverage pass. Setup misses by 1.119 ns at the slow
-  corner, hold in shift by 0.204 ns, and 7 SRAM data inputs exceed their slew limit.
-- **Top** (engine-route-01): routed with 4 router violations left and a GDS, without the ECO
-  stage. Sign-off ran its design, layout and timing groups only: setup misses by 0.998 ns at the
-  slow corner and hold in shift by 0.732 ns. DRC, LVS and the other checks of the top, and
-  `make signoff` from a clean checkout, have not run yet.
+- **Flow.** The flow reads each corner's wire capacitance as sign-off does (1.12 times the
+  extraction rules' at the slow corner, 0.88 at the fast), and on the partition's routed layout
+  its timing then equals sign-off's (eco-trial-01). The ECO stage repairs the functional mode,
+  then the shift mode's hold, and routes every net again within its global route.
+- **Partition** (reasm-route-05, built by `make -j2 signoff` from a clean checkout): 25 sign-off
+  checks pass, among them LVS, DRC, antenna, equivalence, crossings, the bench on the final
+  netlist, power (43.35 mW), IR drop and clocks. Setup misses by 0.389 ns on one endpoint at the
+  slow corner, and 5 SRAM data inputs exceed their slew limit.
+- **Top.** In the clean build the top's tree left setup at -1.65 ns, and global routing stopped
+  on congestion in the middle of the band (engine-route-02). The last routed top is
+  engine-route-01, built by stages on the partition of reasm-route-04; every sign-off check has
+  judged it: size, placement, grid, parasitics, corners, constrained, power (249.85 mW), rtl,
+  crossings, structure and the gate-level bench pass, and setup (-0.998 ns), shift hold
+  (-0.732 ns), electrical, antenna, macros, equivalence, IR drop, DRC and LVS fail. The flow now
+  has fixes for the equivalence, IR drop and DRC misses, which the top has not been rebuilt with.
+- **Own checks** on engine-route-01 with reasm-route-04, every mode and corner: targets and idle
+  power (8.6%) pass; the flat clock tree misses insertion and skew at the slow corner, and flat
+  timing finds shift hold -3.0 ns inside the partitions, where in shift the partition's scan
+  clock pin leads its core clock pin by about 3 ns at the top. The four-state check and the scan shift
+  simulation pass on the final netlists.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -44,12 +56,12 @@ in `tb/pending` with their figures.
 | Header to context decision | 6 core cycles | 5 cycles, RTL assertion on every lookup | bench, d33ef65 |
 | CRC-32 update of a 64-bit word | 1 cycle | one-cycle unit, RTL assertion against a byte-serial reference | bench, d33ef65 |
 | Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.3% | signoff coverage, 67b972e |
-| Setup, slow corner with OCV, all modes | 0 ns | partition -1.119 ns, top -0.998 ns (func_w) | reasm-route-04, engine-route-01 |
-| Hold, all corners and modes | 0 ns | partition -0.204 ns, top -0.732 ns (shift, slow) | reasm-route-04, engine-route-01 |
-| Static IR drop per rail | 1.5% a level | partition 0.034% (VDD), 0.030% (VSS) | reasm-route-04, a029f58 |
-| Idle standard-cell power | at most 15% of workload | 9.4% on the synthesized netlists, an estimate without parasitics | idle-power-01 |
-| Core skew | 0.6 ns | 1.123 ns flat over both levels (func_w, slow) | engine-route-01 |
-| Insertion delay from `core_fast_clk` | 5.1 ns | 7.101 ns flat (func_w, slow) | engine-route-01 |
+| Setup, slow corner with OCV, all modes | 0 ns | partition -0.389 ns (reasm-route-05); top -0.998 ns (engine-route-01) | reasm-route-05 at 211f437, engine-route-01 |
+| Hold, all corners and modes | 0 ns | partition met (+0.054 ns, reasm-route-05); top -0.732 ns in shift (engine-route-01); flat shift -3.000 ns (flat-02) | reasm-route-05, engine-route-01, flat-02 |
+| Static IR drop per rail | 1.5% a level | partition 0.040% (VDD), 0.035% (VSS) (reasm-route-05); top VSS 1.96% (engine-route-01) | reasm-route-05, engine-full-01 |
+| Idle standard-cell power | at most 15% of workload | 8.6% on the final netlists with parasitics (23.45 of 271.62 mW) | idle-power-02 on engine-route-01 |
+| Core skew | 0.6 ns | 1.141 ns slow, 0.741 ns typical, 0.529 ns fast, flat over both levels | flat-02 on engine-route-01 |
+| Insertion delay from the core clock port | 5.1 ns | 7.389 ns slow, 4.594 ns typical, 3.040 ns fast (func_w); 8.178 ns slow in shift | flat-02 on engine-route-01 |
 | Utilization at floorplan | 52% at each level | partition 52.3%, top's own area 52.1% | reasm-06, engine-07 |
 | Channels between partitions | under 30 um | 24.96 um | targets check on build/final |
 
