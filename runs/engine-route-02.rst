@@ -25,8 +25,26 @@ Figures
   clock root at (2473, 272) um, where the padding buffers stand at their nets' drivers and the
   clock nets of the packet buffer and the crossbar meet.
 
+Paths after the tree
+--------------------
+
+A session on the tree's database (placement parasitics, slow corner) reads the counter snapshot
+paths from ``u_apb_regs.count_index`` into ``u_counters`` at -11.38 ns against their functional
+bound of one core period, and -9.03 ns in the core_fast group. Each carries some twenty
+``sg13g2_dlygate4sd3_1`` cells (``hold35860`` and on), put there by the shift-mode hold pass: in
+shift the APB registers and the core registers both take scan_clk, the APB registers through the
+APB test mux's short tree and the core registers through the core test mux and the padded tree,
+several nanoseconds later, so every APB-to-core path needed nanoseconds of hold delay. The
+shift-mode pass cannot see the functional bound, and those delay cells, with the 1,539
+functional hold buffers, crowd the middle of the band.
+
 Cause and next steps
 --------------------
+
+The shift mode needs the scan clock balanced over every test mux: the APB tree, and each
+partition's ``scan_clk`` pin, to the core registers (flat-02 finds the same skew inside each
+partition, -3.0 ns). Balancing them in the tree stage, not by hold delay on the data paths,
+is the next change to the top's tree.
 
 The top's registers are padded to the partitions' register arrival, which is 2.4 ns behind the
 partition's clock pin: inside the partition the tree builder balances the ungated register
