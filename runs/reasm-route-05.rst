@@ -4,8 +4,8 @@ reasm-route-05: the partition from a clean checkout, with sign-off's corner capa
 The partition built by ``make -j2 signoff`` in a clean clone (build tree ``build`` of that clone,
 RTL of d33ef65): synthesis to placement from the scripts of 7738da1, the tree to detailed route
 from the same scripts, the ECO stage again from those of 211f437 after its trial (eco-trial-01),
-then fill, GDS and views; none of the stamps of these stages differ between 211f437 and
-0a1ad06. New against reasm-route-04: the corner capacitance factors (1.12 slow, 0.88 fast) in
+then fill, GDS and views. Every stage's stamp, evaluated again in the clean clone at dfb073d,
+is unchanged, so the partition is what that commit builds. New against reasm-route-04: the corner capacitance factors (1.12 slow, 0.88 fast) in
 every estimate and extraction, no size-1 buffer in repairs, and the ECO in two sessions with the
 shift mode's hold repair. ``signoff run`` judged it twice, the second time with ``--record``.
 
@@ -44,7 +44,8 @@ electrical                              5 SRAM data inputs over their 0.595 ns s
                                         slow corner, worst ``u_buffer.g_bank[1].u_bank.u_macro/
                                         A_DIN[21]`` at 0.705 ns
 record                                  the first run's figures against reasm-route-04's record
-                                        (setup -0.389 against -1.119 ns); the second run wrote
+                                        (setup -0.389 against -1.119 ns); the second run, with
+                                        ``--record`` (SIGNOFF OPEN: slack and electrical), wrote
                                         runs/signoff.csv
 ======================================  ==========================================================
 
