@@ -77,8 +77,12 @@ export CLOCK_PAD_DELAY = 0.106
 # GLOBAL ROUTE
 # The partition's adjustments left 1,179 gcells of overflow at the top, 817 of them on Metal5 and
 # 300 on Metal3, with TopMetal1 at 3.7% of its room. The top keeps less room for the detailed
-# router, which has more free rows here than in the partition.
-export GRT_ADJUSTMENTS = Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.0 TopMetal1 0.0
+# router, which has more free rows here than in the partition. With Metal3 at 0.3, 149 gcells
+# stayed one or two tracks over capacity after the extra iterations, all on the horizontal layers
+# (108 on Metal5, 33 on Metal3) in the middle of the band, where every horizontal route of the
+# top must pass below the partitions, and Metal3 was used to 54% of its room (engine-route-02).
+# Metal3 keeps 0.2 of its room.
+export GRT_ADJUSTMENTS = Metal2 0.5 Metal3 0.2 Metal4 0.1 Metal5 0.0 TopMetal1 0.0
 
 # DETAILED ROUTE
 export ROUTE_END_ITER = 12
