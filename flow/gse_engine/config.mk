@@ -81,8 +81,10 @@ export CLOCK_PAD_DELAY = 0.106
 # stayed one or two tracks over capacity after the extra iterations, all on the horizontal layers
 # (108 on Metal5, 33 on Metal3) in the middle of the band, where every horizontal route of the
 # top must pass below the partitions, and Metal3 was used to 54% of its room (engine-route-02).
-# Metal3 keeps 0.2 of its room.
-export GRT_ADJUSTMENTS = Metal2 0.5 Metal3 0.2 Metal4 0.1 Metal5 0.0 TopMetal1 0.0
+# With Metal3 at 0.2, 8 gcells stayed one track over, in a column at x = 1,760 um above the
+# second packet-buffer bank and in the gap between the second and third banks (engine-route-03).
+# Metal3 keeps 0.15 of its room.
+export GRT_ADJUSTMENTS = Metal2 0.5 Metal3 0.15 Metal4 0.1 Metal5 0.0 TopMetal1 0.0
 
 # DETAILED ROUTE
 export ROUTE_END_ITER = 12
