@@ -324,6 +324,7 @@ module gse_engine_tb;
   bit hold_after_first_beat = 0;                   // hold rtr_desc_ready once a beat 0 is taken
   bit hold_inside_frame = 0;                       // hold mod_tready once a frame has begun
   bit route_stop = 0;                              // test holds decisions back
+  gse_pdu route_only;                              // decision of this PDU passes route_stop
   int mod_ready_percent = 100;
   bit mod_hold = 0;
   decision decisions[$];
@@ -473,6 +474,15 @@ module gse_engine_tb;
     int ready[$];
     int pick;
     decision chosen;
+    if (route_only != null)
+      foreach (decisions[index])
+        if (decisions[index].pdu != null)
+          if (decisions[index].pdu == route_only || decisions[index].pdu.source == route_only) begin
+            chosen = decisions[index];
+            decisions.delete(index);
+            route_only = null;
+            return chosen;
+          end
     foreach (decisions[index])
       if (decisions[index].due <= core_cycle)
         ready.push_back(index);
@@ -1003,7 +1013,8 @@ module gse_engine_tb;
   // Hand-made PDUs end as the scenario meant.
   function automatic void check_hand_made();
     foreach (hand_made[index])
-      if (hand_made[index].fate != FATE_DELIVERED && hand_made[index].fate != FATE_DROPPED && !hand_made[index].lossy())
+      if (hand_made[index].fate != FATE_DELIVERED && hand_made[index].fate != FATE_ROUTE_DROP
+          && hand_made[index].fate != FATE_DROPPED && !hand_made[index].lossy())
         fail($sformatf("%s lost (state %0d)", hand_made[index].describe(), hand_made[index].fate));
   endfunction
 
@@ -1205,8 +1216,24 @@ module gse_engine_tb;
   endtask
 
   // RESETS AT MINIMUM LENGTH
+  // Both pins low put the rate mux back on core_fast_clk at once. Past the short pulse that the slow
+  // clock may leave in its first half period, core_clk_out must run at the fast rate through the reset.
+  task automatic expect_fast_in_reset(int round);
+    realtime previous;
+    #(SLOW_PERIOD);
+    previous = $realtime;
+    for (int index = 0; index < 4; index++) begin
+      @(posedge core_clk_out);
+      if ($realtime - previous > fast_period * 1.01 || (index > 0 && $realtime - previous < fast_period * 0.99))
+        fail($sformatf("reset_min round %0d: core_clk_out edge %0.3f ns after the one before, in reset from mode N",
+                       round, $realtime - previous));
+      previous = $realtime;
+    end
+  endtask
+
   // Each reset or all three, at their shortest, k cycles into a write that crosses from apb_clk to the core
   // and into a frame that crosses from dmd_clk to the core. The engine must then work as after power-up.
+  // All three together start from mode N.
   task automatic test_reset_min();
     bit [31:0] value;
     int round = 0;
@@ -1220,6 +1247,8 @@ module gse_engine_tb;
         if ($test$plusargs("verbose"))
           $display("%0t ns: reset_min round %0d: core %0d carrier %0d apb %0d, %0d cycles in", $realtime, round, core, carrier,
                    apb, offset);
+        if (core && apb)
+          set_rate(1);
         for (int p = 0; p < 4; p++) begin
           gse_pdu pdu = make_pdu(p, round % 8, 60 + 8 * offset, 2'(round % 3));
           queue_frame(p, one_packet(pdu.carrier, packet_complete(pdu), pdu));
@@ -1240,8 +1269,10 @@ module gse_engine_tb;
               lose_frames_in_flight();
               dmd_rst_n = 1'b0;
             end
-            if (apb)
+            if (apb) begin
               apb_rst_n = 1'b0;
+              rate_n = 0;
+            end
             fork
               if (core)
                 #(CORE_RESET_NS) core_rst_n = 1'b1;
@@ -1249,6 +1280,8 @@ module gse_engine_tb;
                 #(DMD_RESET_NS) dmd_rst_n = 1'b1;
               if (apb)
                 #(APB_RESET_NS) apb_rst_n = 1'b1;
+              if (core && apb)
+                expect_fast_in_reset(round);
             join
           end
         join
@@ -1292,6 +1325,50 @@ module gse_engine_tb;
   endtask
 
   // ERRORS
+  task automatic wait_descriptors(int count, string where);
+    for (int waited = 0; waited < 100 && descriptors_seen < count; waited++)
+      wait_ns(200.0);
+    if (descriptors_seen < count)
+      fail($sformatf("%s: %0d descriptors out, expected %0d", where, descriptors_seen, count));
+  endtask
+
+  // A page freed between pages in use, so that a PDU's chain jumps over pages held by others. From reset
+  // the store takes the lowest free page, with one page held ahead: 65 pages filled by four partitions,
+  // then a one-page PDU (page 65) and a seven-page one (66 to 72) from partition 0. Dropping the first
+  // frees page 65 while 73 is held ahead, so a three-page PDU is chained through 73, 65 and 74.
+  task automatic page_freed_between();
+    int earlier = descriptors_seen;
+    gse_pdu single;
+    gse_pdu behind;
+    gse_pdu chained;
+    carrier_frame frame;
+    route_stop = 1;
+    for (int p = 0; p < 4; p++) begin
+      gse_pdu fill = make_pdu(p, 0, p == 0 ? 2048 : 2040, 2'b10, p);
+      queue_frame(p, one_packet(0, packet_complete(fill), fill));
+    end
+    wait_descriptors(earlier + 4, "errors, pages filled");
+    single = make_pdu(0, 1, 100, 2'b01, 4);
+    single.route_drop = 1;
+    behind = make_pdu(0, 1, 800, 2'b00, 5);
+    frame = new(1);
+    frame.add(packet_complete(single), single);
+    frame.add(packet_complete(behind), behind);
+    queue_frame(0, frame);
+    wait_descriptors(earlier + 6, "errors, page to free");
+    route_only = single;
+    for (int waited = 0; waited < 100 && route_only != null; waited++)
+      wait_core(10);
+    if (route_only != null)
+      fail("errors: the drop of a held PDU was not taken");
+    wait_core(50);
+    chained = make_pdu(0, 2, 300, 2'b10, 6);
+    queue_frame(0, one_packet(2, packet_complete(chained), chained));
+    wait_descriptors(earlier + 7, "errors, chain across the freed page");
+    route_stop = 0;
+    drain(50000.0, "errors, page freed between");
+  endtask
+
   task automatic test_errors();
     int p = 0;
     bit [7:0] key;
@@ -1304,6 +1381,7 @@ module gse_engine_tb;
       set_payload(beam, 7274);
     settle_payloads();
     check_registers();
+    page_freed_between();
 
     // CRC error over three fragments
     pdu = make_pdu(p, 0, 300, 2'b00);
