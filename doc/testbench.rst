@@ -242,10 +242,11 @@ Mutants
 
 Sign-off's mutant check (``--only bench,mutants``, configurations as committed, bench at
 1e313f9, RTL at b180a8a) catches 26 of 30 mutants over all modules and 15 of 20 in control logic
-in ``gse_reasm``, and 27 of 30 and 19 of 20 in ``gse_engine``. The full-list case of the
-``contexts`` run came after that run and catches one more ``gse_reasm`` mutant (``~more_q`` stuck
-at 0 in the cell buffer's free join), run alone with the same draw. The other survivors of
-``gse_reasm`` change nothing that a port of the engine shows, so no short test can catch them:
+in ``gse_reasm``. The full-list case of the ``contexts`` run came after that run and catches one
+more ``gse_reasm`` mutant (``~more_q`` stuck at 0 in the cell buffer's free join), run alone with
+the same draw. In ``gse_engine`` the same check, with the bench at 17fa94c and the RTL at
+d33ef65, catches 29 of 30 and 20 of 20. The other survivors change nothing that a port of the
+engine shows, so no short test can catch them:
 
 .. list-table::
    :header-rows: 1
@@ -272,13 +273,30 @@ at 0 in the cell buffer's free join), run alone with the same draw. The other su
    * - ``cur_first_q`` without reset
      - It is cleared by the first clock edge after reset and acts only with ``cur_valid_q``,
        which is reset.
+   * - ``!serve[i]`` stuck at 1 in the carry grant of the event counters (``gse_counters``)
+     - The counter being served is granted again in the next cycle with no carry left, which
+       adds nothing and delays the other carries by one cycle. A carry then waits at most two
+       cycles for each of the other 36 counters and one for each snapshot, about 100 core cycles,
+       while the same counter needs 256 events for its next carry. A snapshot adds the carry
+       still pending, so every count read over APB is the same. The counters' assertion on the
+       grant fires on it, but mutants run without assertions.
 
 The bench adds, for the mutants that a port does show, an end fragment too short for its CRC at
 a frame end (a lookup would free the live context), Total Length above 4,096 bytes on a live
 entry (a collision count), short PDUs whose reservations wait while a PDU of another length is
 queued behind them (the request length must hold), continuations in random order three core
 cycles apart (the merge slot of the write-back queue) and the write-back overrun with the
-full-cell check (the chain free on a full queue).
+full-cell check (the chain free on a full queue). At the top it adds two cases:
+
+* In ``reset_min`` all three resets together start from mode N. From one ``core_slow_clk``
+  period after the pins fall, ``core_clk_out`` must run at the ``core_fast_clk`` period, which
+  needs the rate mux's own reset on both pins (a mux that only followed the cleared
+  ``CTRL.rate_n`` would pause for the handover).
+* At the start of ``errors``, 65 pages are filled from reset with the decisions held, then a
+  one-page PDU and a seven-page PDU come from partition 0. The first is dropped and a
+  three-page PDU follows, so its chain runs from the freed page to a page above the held ones
+  (pages 73, 65 and 74 as the store allocates them). A wrong link bit of the page table shows
+  as foreign data in that PDU.
 
 Coverage
 --------
