@@ -31,6 +31,7 @@ reasm-route-04   gse_reasm   a029f58  routed, ECO, GDS    -1.119    -21.06    -0
 engine-route-01  gse_engine  4e60399  routed, GDS         -0.998    -147.7    -0.732     0         4 (router)  not read
 reasm-route-05   gse_reasm   211f437  routed, ECO, GDS    -0.389    -0.389    +0.054     0         0           1,044,400
 engine-route-02  gse_engine  0a1ad06  global route        -1.650    -439.5    +0.020     149       not routed  not read
+engine-route-03  gse_engine  23ad5f7  detailed route      -4.016    -894.8    -0.269     0         944 (pass)  not read
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -47,6 +48,11 @@ sign-off's corner capacitance factors in the flow (``eco-trial-01.rst``); engine
 figures are the flow's after the tree (setup, TNS, hold) and global route's overflow in gcells,
 where the stage stopped. ``engine-route-01.rst`` also records the rest of that layout's sign-off
 (engine-full-01).
+
+engine-route-03 resumed engine-route-02's tree in the same build with the scan clock balanced
+in shift, and was stopped in detailed routing (``engine-route-03.rst``); its figures are the
+global route stage's at its end (setup, TNS, hold), the overflow at the Metal3 adjustment that
+it routed with, and the detailed router's violations after its ninth pass.
 
 From reasm-route-04 on, the flow's stages after placement carry the commit of their scripts;
 the RTL is that of d33ef65. ``engine-tree-01.rst`` records the trials of the top's clock tree,

@@ -62,7 +62,7 @@ export SCAN_CHAINS = 4
 # 0.60 and -2.66 at 0.80 (runs engine-04 to engine-06). With the corner capacitance factors the
 # repairs after placement grew the cells by 18%, and at global route the band between the second
 # and fourth banks stood at 80 to 97% of its row area in 100 um bins while its west end above the
-# first bank stayed empty; the detailed router still held 944 violations after its eighth pass
+# first bank stayed empty; the detailed router still held 944 violations after nine passes
 # (engine-route-03). The placer spreads the cells to 0.64.
 export PLACE_DENSITY = 0.64
 export SETUP_SLACK_MARGIN = 0.0
@@ -86,7 +86,7 @@ export CLOCK_PAD_DELAY = 0.106
 # (108 on Metal5, 33 on Metal3) in the middle of the band, where every horizontal route of the
 # top must pass below the partitions, and Metal3 was used to 54% of its room (engine-route-02).
 # With Metal3 at 0.2, 8 gcells stayed one track over, and at 0.15 none, but the detailed router
-# then fell only from 59,971 violations to 944 in eight passes, against 36,769 to 16 in four on
+# then fell only from 59,971 violations to 944 in nine passes, against 36,769 to 16 in five on
 # engine-route-01 at 0.3 (engine-route-03). Metal3 keeps 0.3 of its room, and the placement
 # density above takes the overflow.
 export GRT_ADJUSTMENTS = Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.0 TopMetal1 0.0

@@ -36,7 +36,11 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
   netlist, power (43.35 mW), IR drop and clocks. Setup misses by 0.389 ns on one endpoint at the
   slow corner, and 5 SRAM data inputs exceed their slew limit.
 - **Top.** In the clean build the top's tree left setup at -1.65 ns, and global routing stopped
-  on congestion in the middle of the band (engine-route-02). The last routed top is
+  on congestion in the middle of the band (engine-route-02). With the scan clock balanced in
+  shift and less room kept on Metal3, global routing passed, but the detailed router still held
+  944 violations after nine passes, because the band between the second and fourth banks stands
+  at 80 to 97% of its rows after repair (engine-route-03). The next build places the top at a
+  density of 0.64. The last routed top is
   engine-route-01, built by stages on the partition of reasm-route-04; every sign-off check has
   judged it: size, placement, grid, parasitics, corners, constrained, power (249.85 mW), rtl,
   crossings, structure and the gate-level bench pass, and setup (-0.998 ns), shift hold
