@@ -92,4 +92,30 @@ bank stays empty. Every horizontal route of the top runs inside this band, below
 partitions, so the global router overflowed there, and with Metal3 given up to reach zero
 overflow the detailed router lacked room for pin access.
 
-Next run (568901c): placement density 0.64 and Metal3 back to 0.3 of its room.
+Paths at global route
+---------------------
+
+A session on the stage's database (placement parasitics, slow corner, -2.18 ns) finds 745 of the
+780 worst setup endpoints in ``u_counters``, 34 in ``u_reencap`` and one in the crossbar. The
+counters' path reads one counter through the index decode and a mux over the counters, adds one
+through a ripple of some 25 alternating NAND and NOR gates, and writes the high half back:
+
+::
+
+  Startpoint: u_counters.take_q$_DFF_PN0_ (rising edge-triggered flip-flop clocked by core_fast)
+  Endpoint: u_counters.high_q[861]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by core_fast)
+  7.04   clock network delay (propagated)
+  ...
+  -2.18  slack (VIOLATED)
+
+The same logic from ``u_apb_regs.count_index`` misses its functional bound of one core period by
+1.79 ns. On the synthesized netlists (no wires, ideal clocks) the path takes 6.20 ns with the
+kit's area script of ABC and 6.17 ns with its speed script, so the mapping is not the cause: the
+one-cycle read, increment and write of a shared counter is too long once placed across the band.
+
+Next
+----
+
+* Placement density 0.64 and Metal3 back to 0.3 of its room (568901c), in the build that
+  follows this one.
+* The counters' update split over two core cycles, an RTL change with this run as its reason.
