@@ -113,8 +113,11 @@ Runs
        lengths (60 ns, 120 ns, 120 ns), 0 to 7 ``apb_clk`` cycles into a ``TIMEOUT`` write that
        crosses into the core and with a carrier frame crossing into the core. After each,
        ``ID`` and the write must read back correctly and one PDU per partition must be carried.
+       When all three resets start from mode N, ``core_clk_out`` must run at the
+       ``core_fast_clk`` period from one ``core_slow_clk`` period after the pins fall.
    * - ``errors``
-     - CRC error, Total Length too long by one, a packet cut by the frame end, a packet without
+     - A PDU chained through a page freed between held pages (65 pages filled from reset),
+       CRC error, Total Length too long by one, a packet cut by the frame end, a packet without
        data, label re-use with no label before it, orphans, a collision, a restart, fragment ID
        re-use, a Total Length above 4,096 bytes (also on a live entry of another key and of its
        own key, where it must count neither collision nor restart and leave the live PDU), end
