@@ -23,21 +23,29 @@ module gse_counters (
   logic [COUNTERS-1:0]           event_in;
   logic [COUNTERS-1:0]           event_q;
   logic                          request_sync;
+  logic                          request_q;
+  logic                          index_load;
+  logic [5:0]                    index_q;
   logic                          take_next;
   logic                          take_q;
   logic                          snapshot_clk;
+  logic                          select_clk;
   logic [COUNTERS-1:0][LOW-1:0]  low_q;
   logic [COUNTERS-1:0][HIGH-1:0] high_q;
   logic [COUNTERS-1:0]           carry_q;
+  logic [COUNTERS-1:0]           carry_next;
   logic [COUNTERS-1:0]           wrap;
   logic [COUNTERS-1:0]           serve;
   logic [COUNTERS-1:0]           grant_next;
   logic [COUNTERS-1:0]           grant_q;
   logic [COUNTERS-1:0]           read_select;
-  logic [COUNTERS-1:0]           select;
+  logic [COUNTERS-1:0]           select_next;
   logic [LOW-1:0]                low_selected;
-  logic [HIGH-1:0]               high_selected;
-  logic                          carry_selected;
+  logic [HIGH-1:0]               high_read;
+  logic                          carry_read;
+  logic                          forward;
+  logic [HIGH-1:0]               high_selected_q;   // high half of next cycle's counter
+  logic                          carry_selected_q;  // its carry as it will stand
   logic [HIGH-1:0]               high_sum;
 
   // Partition p, event e is counter 8p+e, then the store's and the re-encapsulator's.
@@ -60,17 +68,22 @@ module gse_counters (
     .q     (request_sync)
   );
 
-  assign take_next = request_sync & ~count_ack & ~take_q;
+  // The index is taken in the cycle after the synchronized request rises, and the
+  // snapshot one cycle later, so count_index reaches only index_q.
+  assign index_load = request_sync & ~request_q;
+  assign take_next  = request_q & ~count_ack & ~take_q;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      request_q <= 1'b0;
       take_q    <= 1'b0;
       count_ack <= 1'b0;
     end else begin
-      take_q <= take_next;
+      request_q <= request_sync;
+      take_q    <= take_next;
       if (take_q) begin
         count_ack <= 1'b1;
-      end else if (!request_sync) begin
+      end else if (!request_q) begin
         count_ack <= 1'b0;
       end
     end
@@ -125,7 +138,8 @@ module gse_counters (
   // plus the snapshots between, so a carry is always added before the next.
   // The snapshot borrows the incrementer for its cycle and adds the carry still
   // pending, so it reads the count as it stands.
-  assign serve = grant_q & ~{COUNTERS{take_q}};
+  assign serve      = grant_q & ~{COUNTERS{take_q}};
+  assign carry_next = (carry_q & ~serve) | wrap;
 
   always_comb begin
     grant_next = '0;
@@ -141,31 +155,69 @@ module gse_counters (
       carry_q <= '0;
       grant_q <= '0;
     end else begin
-      carry_q <= (carry_q & ~serve) | wrap;
+      carry_q <= carry_next;
       grant_q <= grant_next;
     end
   end
 
+  // NEXT SELECTION
+  // The counter that the incrementer serves or the snapshot reads is chosen a
+  // cycle ahead, and its high half and carry are registered, so the multiplexer
+  // and the increment take a cycle each.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_select
-    assign read_select[i] = count_index == 6'(i);
+    assign read_select[i] = index_q == 6'(i);
   end
 
-  assign select = take_q ? read_select : grant_q;
+  assign select_next = take_next ? read_select : grant_next;
 
   always_comb begin
-    low_selected   = '0;
-    high_selected  = '0;
-    carry_selected = 1'b0;
+    high_read  = '0;
+    carry_read = 1'b0;
     for (int i = 0; i < COUNTERS; i++) begin
-      low_selected   = low_selected | (low_q[i] & {LOW{select[i]}});
-      high_selected  = high_selected | (high_q[i] & {HIGH{select[i]}});
-      carry_selected = carry_selected | (carry_q[i] & select[i]);
+      high_read  = high_read | (high_q[i] & {HIGH{select_next[i]}});
+      carry_read = carry_read | (carry_next[i] & select_next[i]);
     end
   end
 
-  assign high_sum = high_selected + HIGH'(carry_selected);
+  // A snapshot may read the counter that is written in this cycle, and then takes
+  // the sum instead of the old high half. A grant never names the counter being
+  // served, so only the read index is compared.
+  assign forward = take_next & (|(serve & read_select));
+
+  // The selection registers are clocked only while a request or a carry is
+  // pending, which covers every cycle whose selection is used.
+  gse_clock_gate u_select_gate (
+    .clk         (core_clk),
+    .enable      (request_sync | request_q | (|carry_q) | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      index_q          <= '0;
+      high_selected_q  <= '0;
+      carry_selected_q <= 1'b0;
+    end else begin
+      if (index_load) begin
+        index_q <= count_index;
+      end
+      high_selected_q  <= forward ? high_sum : high_read;
+      carry_selected_q <= carry_read;
+    end
+  end
+
+  // INCREMENT
+  assign high_sum = high_selected_q + HIGH'(carry_selected_q);
 
   // SNAPSHOT
+  always_comb begin
+    low_selected = '0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      low_selected = low_selected | (low_q[i] & {LOW{read_select[i]}});
+    end
+  end
+
   gse_clock_gate u_snapshot_gate (
     .clk         (core_clk),
     .enable      (take_q | ~core_rst_n),
@@ -184,5 +236,6 @@ module gse_counters (
   // CARRY RULES
   assert property (@(posedge core_clk) disable iff (!core_rst_n) (wrap & carry_q & ~serve) == '0);
   assert property (@(posedge core_clk) disable iff (!core_rst_n) (grant_q & ~carry_q) == '0);
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) (grant_next & serve) == '0);
 
 endmodule
