@@ -248,8 +248,8 @@ Sign-off's mutant check (``--only bench,mutants``, configurations as committed, 
 in ``gse_reasm``. The full-list case of the ``contexts`` run came after that run and catches one
 more ``gse_reasm`` mutant (``~more_q`` stuck at 0 in the cell buffer's free join), run alone with
 the same draw. In ``gse_engine`` the same check, with the bench at 17fa94c and the RTL at
-d33ef65, catches 29 of 30 and 20 of 20. The other survivors change nothing that a port of the
-engine shows, so no short test can catch them:
+462141d, catches 29 of 30 and 20 of 20. Apart from the counters' survivor below the table, the
+survivors change nothing that a port of the engine shows, so no short test can catch them:
 
 .. list-table::
    :header-rows: 1
@@ -276,13 +276,15 @@ engine shows, so no short test can catch them:
    * - ``cur_first_q`` without reset
      - It is cleared by the first clock edge after reset and acts only with ``cur_valid_q``,
        which is reset.
-   * - ``!serve[i]`` stuck at 1 in the carry grant of the event counters (``gse_counters``)
-     - The counter being served is granted again in the next cycle with no carry left, which
-       adds nothing and delays the other carries by one cycle. A carry then waits at most two
-       cycles for each of the other 36 counters and one for each snapshot, about 100 core cycles,
-       while the same counter needs 256 events for its next carry. A snapshot adds the carry
-       still pending, so every count read over APB is the same. The counters' assertion on the
-       grant fires on it, but mutants run without assertions.
+
+The survivor of ``gse_engine`` is ``!serve[i]`` stuck at 1 in the carry grant of the event
+counters (``gse_counters``). The counter being served is then granted again in the next cycle,
+after its carry has been taken. The high half of the next counter is read a cycle ahead, so the
+second grant reads the high half before the first sum is written and writes it back without the
+carry, and the count loses 256. APB shows the loss only once a counter has counted 256 events,
+and no bench run reads a counter after that many, so the mutant passes every run. A run that
+counts 256 events of one kind and then reads that counter would catch it. The counters'
+assertion on the grant fires on it, but mutants run without assertions.
 
 The bench adds, for the mutants that a port does show, an end fragment too short for its CRC at
 a frame end (a lookup would free the live context), Total Length above 4,096 bytes on a live
