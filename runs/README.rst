@@ -32,6 +32,7 @@ engine-route-01  gse_engine  4e60399  routed, GDS         -0.998    -147.7    -0
 reasm-route-05   gse_reasm   211f437  routed, ECO, GDS    -0.389    -0.389    +0.054     0         0           1,044,400
 engine-route-02  gse_engine  0a1ad06  global route        -1.650    -439.5    +0.020     149       not routed  not read
 engine-route-03  gse_engine  23ad5f7  detailed route      -4.016    -894.8    -0.269     0         944 (pass)  not read
+engine-route-04  gse_engine  568901c  routed, ECO, GDS    -0.910    -50.24    -0.150     0         not read    1,305,500
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -53,6 +54,10 @@ engine-route-03 resumed engine-route-02's tree in the same build with the scan c
 in shift, and was stopped in detailed routing (``engine-route-03.rst``); its figures are the
 global route stage's at its end (setup, TNS, hold), the overflow at the Metal3 adjustment that
 it routed with, and the detailed router's violations after its ninth pass.
+
+engine-route-04 is the top of the clean clone's build at 568901c, routed through the ECO stage
+with GDS and views (``engine-route-04.rst``); its figures are sign-off's from the partial runs
+that the record lists, and DRC had not finished.
 
 From reasm-route-04 on, the flow's stages after placement carry the commit of their scripts;
 the RTL is that of d33ef65. ``engine-tree-01.rst`` records the trials of the top's clock tree,

@@ -77,8 +77,8 @@ reason = "a field's index, value and sweep flag are set with the request and hel
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.count_index"]
-to = ["u_counters.high_q", "u_counters.count_data"]
-reason = "the counter index is held while the snapshot request is high, and selects a counter only in the cycle after the synchronized request"
+to = ["u_counters.index_q"]
+reason = "the counter index is held while the snapshot request is high, and is taken into the core domain in the cycle after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

@@ -10,23 +10,24 @@ each) stand in a row along the north edge, and the top level (`gse_engine`) with
 buffer, router interface, beam queues, re-encapsulator and APB registers fills the band beneath.
 The design holds 20 SRAMs of the kit.
 
-![Routed top level](runs/gse_engine_routed.png)
+![Routed top level](runs/engine-route-04_final.png)
 
-The picture is the routed top level of run engine-route-01: the four routed partitions along the
-north edge, the top's logic in the band beneath and the packet-buffer banks on the south edge.
-The routed partition of reasm-route-04 is in `runs/gse_reasm_routed.png`, and the top of the
-clean build after its tree (engine-route-02) in `runs/engine-route-02_tree.png`.
+The picture is the routed top level of run engine-route-04, built from a clean checkout: the four
+partitions' abstracts along the north edge, the top's logic in the band beneath and the
+packet-buffer banks on the south edge. The routed partition of reasm-route-04 is in
+`runs/gse_reasm_routed.png`.
 
 ## Status
 
 The design is **not signed off**. Open items stand in `tb/pending` with their figures.
 
-- **RTL freeze.** The RTL is frozen at the RTL of commit d33ef65, which every run since engine-07
-  used. From the freeze on, coverage runs in CI (99.3% of lines and 97.3% of branches in the
-  partition, 99.5% and 98.3% at the top), and an RTL change needs a reason from a report, a
-  review or a failing test, given in its commit. A pipelined CRC update was tried and held back,
-  since it gained 0.05 to 0.08 ns on the CRC endpoints at placement and the routed partition's
-  worst path is elsewhere.
+- **RTL freeze.** The RTL was frozen at commit d33ef65, which every run up to engine-route-04
+  used. One change came after it, with a report as its reason: 462141d splits the top's counter
+  update over two core cycles, since 745 of the 780 worst endpoints at the top's global route
+  were its one-cycle read, increment and write-back (engine-route-03). No layout has been built
+  from it yet. From the freeze on, coverage runs in CI (99.3% of lines and 97.3% of branches in
+  the partition, 99.5% and 98.2% at the top), and an RTL change needs a reason from a report, a
+  review or a failing test, given in its commit.
 - **Flow.** The flow reads each corner's wire capacitance as sign-off does (1.12 times the
   extraction rules' at the slow corner, 0.88 at the fast), and on the partition's routed layout
   its timing then equals sign-off's (eco-trial-01). The ECO stage repairs the functional mode,
@@ -35,17 +36,16 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
   checks pass, among them LVS, DRC, antenna, equivalence, crossings, the bench on the final
   netlist, power (43.35 mW), IR drop and clocks. Setup misses by 0.389 ns on one endpoint at the
   slow corner, and 5 SRAM data inputs exceed their slew limit.
-- **Top.** In the clean build the top's tree left setup at -1.65 ns, and global routing stopped
-  on congestion in the middle of the band (engine-route-02). With the scan clock balanced in
-  shift and less room kept on Metal3, global routing passed, but the detailed router still held
-  944 violations after nine passes, because the band between the second and fourth banks stands
-  at 80 to 97% of its rows after repair (engine-route-03). The next build places the top at a
-  density of 0.64. The last routed top is
-  engine-route-01, built by stages on the partition of reasm-route-04; every sign-off check has
-  judged it: size, placement, grid, parasitics, corners, constrained, power (249.85 mW), rtl,
-  crossings, structure and the gate-level bench pass, and setup (-0.998 ns), shift hold
-  (-0.732 ns), electrical, antenna, macros, equivalence, IR drop, DRC and LVS fail. The flow now
-  has fixes for the equivalence, IR drop and DRC misses, which the top has not been rebuilt with.
+- **Top** (engine-route-04, built by `make engine-final` from a clean checkout on the partition
+  of reasm-route-05, through the tree, global and detailed routing, the ECO stage, GDS and
+  views). Sign-off ran in parts: design, size, placement, structure, grid, parasitics, corners,
+  routing, antenna, equivalence, LVS, IR drop (VSS 0.131%, VDD 0.104%), constrained, exceptions
+  and sdc pass; setup misses by 0.910 ns at the slow corner and output hold by 0.150 ns in shift,
+  12 pins exceed their slew limit, port registers spread 0.78 ns against 0.5 ns, and the top's
+  database holds the placed partition abstract's obstructions. DRC, power, the gate-level bench,
+  the RTL comparison, crossings and levels have not run on it. The scan clock is balanced in
+  shift at the tree, and the top is placed at a density of 0.64, which routed without overflow
+  (engine-route-03 and engine-route-04).
 - **Own checks** on engine-route-01 with reasm-route-04, every mode and corner: targets and idle
   power (8.6%) pass; the flat clock tree misses insertion and skew at the slow corner, and flat
   timing finds shift hold -3.0 ns inside the partitions, where in shift the partition's scan
@@ -59,10 +59,10 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
 | Switch W to N to W mid-stream | no packet lost or corrupted | passes | bench `switch`, d33ef65 |
 | Header to context decision | 6 core cycles | 5 cycles, RTL assertion on every lookup | bench, d33ef65 |
 | CRC-32 update of a 64-bit word | 1 cycle | one-cycle unit, RTL assertion against a byte-serial reference | bench, d33ef65 |
-| Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.3% | signoff coverage, 67b972e |
-| Setup, slow corner with OCV, all modes | 0 ns | partition -0.389 ns (reasm-route-05); top -0.998 ns (engine-route-01) | reasm-route-05 at 211f437, engine-route-01 |
-| Hold, all corners and modes | 0 ns | partition met (+0.054 ns, reasm-route-05); top -0.732 ns in shift (engine-route-01); flat shift -3.000 ns (flat-02) | reasm-route-05, engine-route-01, flat-02 |
-| Static IR drop per rail | 1.5% a level | partition 0.040% (VDD), 0.035% (VSS) (reasm-route-05); top VSS 1.96% (engine-route-01) | reasm-route-05, engine-full-01 |
+| Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.2% | signoff coverage in CI on 462141d (top), 67b972e (partition) |
+| Setup, slow corner with OCV, all modes | 0 ns | partition -0.389 ns (reasm-route-05); top -0.910 ns (engine-route-04) | reasm-route-05 at 211f437, engine04-quick on engine-route-04 at 568901c |
+| Hold, all corners and modes | 0 ns | partition met (+0.054 ns, reasm-route-05); top output hold -0.150 ns in shift and -0.046 ns in func_w (engine-route-04); flat shift -3.000 ns (flat-02, engine-route-01) | reasm-route-05, engine04-quick, flat-02 |
+| Static IR drop per rail | 1.5% a level | partition 0.040% (VDD), 0.035% (VSS) (reasm-route-05); top 0.104% (VDD), 0.131% (VSS) (engine-route-04) | reasm-route-05, engine04-ir |
 | Idle standard-cell power | at most 15% of workload | 8.6% on the final netlists with parasitics (23.45 of 271.62 mW) | idle-power-02 on engine-route-01 |
 | Core skew | 0.6 ns | 1.141 ns slow, 0.741 ns typical, 0.529 ns fast, flat over both levels | flat-02 on engine-route-01 |
 | Insertion delay from the core clock port | 5.1 ns | 7.389 ns slow, 4.594 ns typical, 3.040 ns fast (func_w); 8.178 ns slow in shift | flat-02 on engine-route-01 |
