@@ -84,9 +84,8 @@ electrical                              12 pins over slew at the slow corner, wo
                                         ``u_core_test_mux.enable1_q`` drives 361.8 fF in shift
 clocks                                  port registers 0.777 ns from the mean (0.5 ns allowed);
                                         750.7 ps clock slew at the mux flops (150 ps allowed)
-macros                                  the top's database holds the placed partition abstract's
-                                        obstructions, 3.5 um narrower on each side than the
-                                        routed abstract's
+macros                                  6 differences from the LEF that the layout was made with,
+                                        in the obstructions on Metal1 to Metal5 and one more
 ======================================  ==========================================================
 
 Against engine-route-01 (sign-off on the old layout): setup -0.998 to -0.910 ns, shift hold
@@ -95,6 +94,8 @@ IR drop (VSS 1.96% to 0.131%) and LVS from failing to passing. DRC was started a
 finished when this record was written; power, the gate-level bench, the RTL comparison,
 crossings, levels and record were not run.
 
-The macros finding has a flow cause: the top's floorplan reads the placed partition abstract,
-and the routed abstract that the stages after placement read does not replace a master of the
-same name, so the top was routed against the placed obstructions.
+The top's database holds two masters named ``gse_reasm``: the placed abstract's (library
+``gse_reasm``, read at the floorplan, obstructions from x = 10.08 to 1,202.88 um) and the routed
+abstract's (library ``gse_reasm_routed``, 6.575 to 1,206.385 um). Every partition instance uses
+the routed one, so the top was routed against the routed obstructions. The differences that the
+macros check reports match the placed master; which master it reads has not been established.

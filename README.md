@@ -41,8 +41,8 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
   views). Sign-off ran in parts: design, size, placement, structure, grid, parasitics, corners,
   routing, antenna, equivalence, LVS, IR drop (VSS 0.131%, VDD 0.104%), constrained, exceptions
   and sdc pass; setup misses by 0.910 ns at the slow corner and output hold by 0.150 ns in shift,
-  12 pins exceed their slew limit, port registers spread 0.78 ns against 0.5 ns, and the top's
-  database holds the placed partition abstract's obstructions. DRC, power, the gate-level bench,
+  12 pins exceed their slew limit, port registers spread 0.78 ns against 0.5 ns, and the macros
+  check finds the placed partition abstract's obstructions beside the routed one in the database. DRC, power, the gate-level bench,
   the RTL comparison, crossings and levels have not run on it. The scan clock is balanced in
   shift at the tree, and the top is placed at a density of 0.64, which routed without overflow
   (engine-route-03 and engine-route-04).
