@@ -99,3 +99,31 @@ The top's database holds two masters named ``gse_reasm``: the placed abstract's 
 abstract's (library ``gse_reasm_routed``, 6.575 to 1,206.385 um). Every partition instance uses
 the routed one, so the top was routed against the routed obstructions. The differences that the
 macros check reports match the placed master; which master it reads has not been established.
+
+Own checks
+----------
+
+The own sign-off scripts ran on the clean clone's build (engine-route-04 on reasm-route-05):
+
+* Targets: pass (utilization after routing 67.9% in the partition and 72.1% in the top's own
+  area).
+* Flat timing, every mode and corner: func_w setup -0.389 ns at the slow corner (88 endpoints,
+  -8.685 ns in all), all inside the partitions at the partition's own miss; every path across a
+  partition edge meets, the worst by +1.052 ns. Hold meets everywhere (+0.005 ns worst), and in
+  shift at every corner, where engine-route-01 read -3.000 ns before the scan clock balance.
+* Flat clock tree, func_w: insertion 8.765 ns (slow), 5.589 ns (typical), 3.749 ns (fast)
+  against 5.1 ns; skew 2.530, 1.717 and 1.205 ns against 0.6 ns. The top's own registers spread
+  from 6.235 to 8.765 ns at the slow corner (earliest ``u_reencap.gate_enable_q``), while each
+  partition spreads 0.605 ns. On engine-route-01 the slow corner read 7.389 ns and 1.141 ns.
+* Four-state check on the final netlists: pass, 1,200 samples over 5 us after reset.
+
+Next
+----
+
+* The top's tree: its registers spread 2.5 ns at the slow corner after the padding, against
+  1.5 ns after the tree on engine-route-03's denser placement; the padding and the tree's own
+  balance need to be read register group by register group.
+* The input-port path from ``rtr_desc_ready`` (-0.910 ns) and the output hold at
+  ``rtr_desc_data`` and ``scan_out[19]``.
+* The slew at the antenna diodes on partition pins, and at the rate and test muxes' flops.
+* Both levels again from synthesis with the counters' change (462141d).

@@ -46,11 +46,12 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
   the RTL comparison, crossings and levels have not run on it. The scan clock is balanced in
   shift at the tree, and the top is placed at a density of 0.64, which routed without overflow
   (engine-route-03 and engine-route-04).
-- **Own checks** on engine-route-01 with reasm-route-04, every mode and corner: targets and idle
-  power (8.6%) pass; the flat clock tree misses insertion and skew at the slow corner, and flat
-  timing finds shift hold -3.0 ns inside the partitions, where in shift the partition's scan
-  clock pin leads its core clock pin by about 3 ns at the top. The four-state check and the scan shift
-  simulation pass on the final netlists.
+- **Own checks** on engine-route-04 with reasm-route-05 (the clean clone's build): targets pass;
+  flat timing meets hold in every mode and corner, shift included, now that the tree stage
+  balances the scan clock, and misses setup by 0.389 ns at the slow corner only inside the
+  partitions; the flat clock tree misses insertion (8.765 ns slow) and skew (2.530 ns slow,
+  1.205 ns fast) in func_w, from the spread of the top's own registers; the four-state check
+  passes on the final netlists. Idle power (8.6%) is still the figure of engine-route-01.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -61,11 +62,11 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
 | CRC-32 update of a 64-bit word | 1 cycle | one-cycle unit, RTL assertion against a byte-serial reference | bench, d33ef65 |
 | Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.2% | signoff coverage in CI on 462141d (top), 67b972e (partition) |
 | Setup, slow corner with OCV, all modes | 0 ns | partition -0.389 ns (reasm-route-05); top -0.910 ns (engine-route-04) | reasm-route-05 at 211f437, engine04-quick on engine-route-04 at 568901c |
-| Hold, all corners and modes | 0 ns | partition met (+0.054 ns, reasm-route-05); top output hold -0.150 ns in shift and -0.046 ns in func_w (engine-route-04); flat shift -3.000 ns (flat-02, engine-route-01) | reasm-route-05, engine04-quick, flat-02 |
+| Hold, all corners and modes | 0 ns | partition met (+0.054 ns, reasm-route-05); top output hold -0.150 ns in shift and -0.046 ns in func_w (engine-route-04); flat over both levels met in every mode and corner (+0.005 ns worst) | reasm-route-05, engine04-quick, flat-03 on engine-route-04 |
 | Static IR drop per rail | 1.5% a level | partition 0.040% (VDD), 0.035% (VSS) (reasm-route-05); top 0.104% (VDD), 0.131% (VSS) (engine-route-04) | reasm-route-05, engine04-ir |
 | Idle standard-cell power | at most 15% of workload | 8.6% on the final netlists with parasitics (23.45 of 271.62 mW) | idle-power-02 on engine-route-01 |
-| Core skew | 0.6 ns | 1.141 ns slow, 0.741 ns typical, 0.529 ns fast, flat over both levels | flat-02 on engine-route-01 |
-| Insertion delay from the core clock port | 5.1 ns | 7.389 ns slow, 4.594 ns typical, 3.040 ns fast (func_w); 8.178 ns slow in shift | flat-02 on engine-route-01 |
+| Core skew | 0.6 ns | 2.530 ns slow, 1.717 ns typical, 1.205 ns fast, flat over both levels (func_w) | flat-03 on engine-route-04 |
+| Insertion delay from the core clock port | 5.1 ns | 8.765 ns slow, 5.589 ns typical, 3.749 ns fast (func_w) | flat-03 on engine-route-04 |
 | Utilization at floorplan | 52% at each level | partition 52.3%, top's own area 52.1% | reasm-06, engine-07 |
 | Channels between partitions | under 30 um | 24.96 um | targets check on build/final |
 
