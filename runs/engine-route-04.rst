@@ -120,9 +120,10 @@ The own sign-off scripts ran on the clean clone's build (engine-route-04 on reas
 Next
 ----
 
-* The top's tree: its registers spread 2.5 ns at the slow corner after the padding, against
-  1.5 ns after the tree on engine-route-03's denser placement; the padding and the tree's own
-  balance need to be read register group by register group.
+* The top's tree: after the tree its latest register stood 1.50 ns behind the mean at the slow
+  corner (8.914 against 7.418 ns), against 0.58 ns on engine-route-02's tree (7.522 against
+  6.941 ns); the padding and the tree's own balance need to be read register group by register
+  group.
 * The input-port path from ``rtr_desc_ready`` (-0.910 ns) and the output hold at
   ``rtr_desc_data`` and ``scan_out[19]``.
 * The slew at the antenna diodes on partition pins, and at the rate and test muxes' flops.
