@@ -115,6 +115,8 @@ The own sign-off scripts ran on the clean clone's build (engine-route-04 on reas
   against 5.1 ns; skew 2.530, 1.717 and 1.205 ns against 0.6 ns. The top's own registers spread
   from 6.235 to 8.765 ns at the slow corner (earliest ``u_reencap.gate_enable_q``), while each
   partition spreads 0.605 ns. On engine-route-01 the slow corner read 7.389 ns and 1.141 ns.
+  func_n reads 7.972, 5.164 and 3.549 ns with the same skews; the shift sessions had not
+  finished when this record was written.
 * Four-state check on the final netlists: pass, 1,200 samples over 5 us after reset.
 
 Next
