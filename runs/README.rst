@@ -91,5 +91,5 @@ The records of xcheck-01, scan-sim-01 and idle-power-01 each show their check fa
 input; the later rows ran the same scripts. flat-02 is the own sign-off checks on build/final in
 every mode and corner (``engine-route-01.rst``); the flat timing and clock tree records of
 engine-route-01 show those checks failing. xcheck-03 and flat-03 ran the same scripts on the
-clean clone's build of engine-route-04 (``engine-route-04.rst``); the clock tree check's func_n
-and shift sessions had not finished when the record was written.
+clean clone's build of engine-route-04 (``engine-route-04.rst``); the clock tree check's shift
+sessions had not finished when the record was written.
