@@ -82,6 +82,7 @@ idle-power-02  both        ac7d6ab  final with parasitics            idle 23.45 
 flat-02        both        ac7d6ab  final (engine-route-01)          targets pass; flat timing and clock tree
                                                                      fail (``tb/pending``)
 xcheck-03      both        568901c  final (engine-route-04)          no unknown control output after reset
+scan-sim-03    both        568901c  final (engine-route-04)          all 20 chains intact, 3,409 shift cycles
 flat-03        both        568901c  final (engine-route-04)          targets pass; flat timing fails on setup
                                                                      inside the partitions only, hold met in
                                                                      every mode; clock tree fails (func_w)
@@ -90,6 +91,6 @@ flat-03        both        568901c  final (engine-route-04)          targets pas
 The records of xcheck-01, scan-sim-01 and idle-power-01 each show their check failing on a bad
 input; the later rows ran the same scripts. flat-02 is the own sign-off checks on build/final in
 every mode and corner (``engine-route-01.rst``); the flat timing and clock tree records of
-engine-route-01 show those checks failing. xcheck-03 and flat-03 ran the same scripts on the
+engine-route-01 show those checks failing. xcheck-03, scan-sim-03 and flat-03 ran the same scripts on the
 clean clone's build of engine-route-04 (``engine-route-04.rst``); the clock tree check's shift
 sessions had not finished when the record was written.

@@ -51,7 +51,7 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
   balances the scan clock, and misses setup by 0.389 ns at the slow corner only inside the
   partitions; the flat clock tree misses insertion (8.765 ns slow) and skew (2.530 ns slow,
   1.205 ns fast) in func_w, from the spread of the top's own registers; the four-state check
-  passes on the final netlists. Idle power (8.6%) is still the figure of engine-route-01.
+  and the scan shift simulation (20 chains) pass on the final netlists. Idle power (8.6%) is still the figure of engine-route-01.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
