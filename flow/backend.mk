@@ -147,7 +147,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
 # One session a corner, so that each Liberty view keeps its own clock-to-output.
 VIEW_CORNERS = slow typ fast
 
-$(BUILD)/views/$(DESIGN_NAME).lef: $(BUILD)/final.odb $(SCRIPTS)/views.tcl $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/load.tcl $(SDC_FILE)
+$(BUILD)/views/$(DESIGN_NAME).lef: $(BUILD)/final.odb $(SCRIPTS)/views.tcl $(SCRIPTS)/outline_obstructions.tcl $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/load.tcl $(SDC_FILE)
 	@mkdir -p $(BUILD)/views $(BUILD)/logs
 	for corner in $(VIEW_CORNERS); do \
 	  CORNERS=$$corner $(OPENROAD) $(SCRIPTS)/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \

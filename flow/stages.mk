@@ -139,7 +139,7 @@ $(BUILD)/reports/timing.txt: $(BUILD)/6_placed.odb $(SCRIPTS)/report_timing.tcl 
 # ABSTRACT
 # The placed partition's LEF and a func_w timing view for each corner, which the top places and
 # times until the partition is routed.
-$(BUILD)/abstract/$(DESIGN_NAME).lef: $(BUILD)/6_placed.odb $(SCRIPTS)/abstract.tcl
+$(BUILD)/abstract/$(DESIGN_NAME).lef: $(BUILD)/6_placed.odb $(SCRIPTS)/abstract.tcl $(SCRIPTS)/outline_obstructions.tcl
 	@mkdir -p $(BUILD)/logs
 	for corner in fast typ slow; do \
 	  CORNERS=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl > $(BUILD)/logs/abstract_$$corner.log 2>&1 || exit 1; \

@@ -91,13 +91,10 @@ export CLOCK_PAD_DELAY = 0.106
 # density above takes the overflow.
 export GRT_ADJUSTMENTS = Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.0 TopMetal1 0.0
 
-# The top's first pass through every stage goes on to detailed routing with its setup miss, so
-# that the routed layout gets its whole sign-off and the ECO stage works on extracted parasitics.
-# At global route engine-route-03 read -1.64 ns after repair, from the tree's skew and the
-# re-encapsulator's and counters' long paths, and -4.02 ns at the end of the stage, where one
-# sg13g2_o21ai_1 drove 0.29 pF at a 4.35 ns slew after the last incremental route. Every miss is
-# listed; the gate goes back to the flow's 0.5 ns once the top's tree is reworked.
-export GRT_SETUP_LIMIT = 5.0
+# The flow's gate of 0.5 ns on setup at the end of global route: engine-route-04 read -0.308 ns
+# there. engine-route-03 had read -1.64 ns after repair and -4.02 ns at the end of the stage,
+# where one sg13g2_o21ai_1 drove 0.29 pF at a 4.35 ns slew after the last incremental route.
+export GRT_SETUP_LIMIT = 0.5
 
 # DETAILED ROUTE
 export ROUTE_END_ITER = 12

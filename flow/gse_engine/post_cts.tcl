@@ -1,3 +1,23 @@
+# MUX OUTPUT BUFFERS
+# The tree builder put the first buffer behind the rate mux's gating cell where that buffer's own
+# loads lay, and the gate drove 231 fF to it at a 1.45 ns slew and took 1.18 ns at the slow
+# corner (engine-route-04). Each buffer on a clock output of the rate and test muxes stands
+# beside its driver, and drives the wire itself.
+set mux_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match {u_clocks.u_rate_mux.*} [$inst getName]] && ![string match {u_clocks.u_core_test_mux.*} [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set box [$inst getBBox]
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm || ![string match clkbuf_* [[$load getInst] getName]]} continue
+      [$load getInst] setLocation [$box xMax] [$box yMin]
+      incr mux_buffers
+    }
+  }
+}
+puts "Mux output buffers: $mux_buffers moved beside their drivers"
+
 # PARTITION CLOCK TRUNK
 # Each partition's core clock pin leads a tree of 2.1 to 3.0 ns inside, so the pins must see the
 # clock earlier than the top's registers. The tree builder left them 1.1 ns apart and up to 4.4 ns

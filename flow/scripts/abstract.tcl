@@ -17,4 +17,6 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(D
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(BUILD)/abstract/$::env(DESIGN_NAME).lef
+  source flow/scripts/outline_obstructions.tcl
+  outline_obstructions $::env(BUILD)/abstract/$::env(DESIGN_NAME).lef
 }

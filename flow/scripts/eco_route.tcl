@@ -26,6 +26,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 global_route -start_incremental
+# Parasitics of the nets that the repair changes or adds are estimated from placement, and every
+# other net keeps its extracted parasitics: the estimate goes first and the extraction is read
+# over it. Without an estimate the repair timed its new nets without wires (EST-0027): the
+# partition's ECO reached +0.401 ns on a path through its own fanout buffers that sign-off then
+# read at -0.389 ns (reasm-route-05).
+estimate_parasitics -placement
+read_corner_spef $spef
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
 foreach name $placed {
   [[ord::get_db_block] findInst $name] setPlacementStatus LOCKED
