@@ -137,6 +137,80 @@ proc latest_behind {net arrival} {
   return $latest
 }
 
+# LATE CLOCK GATES
+# The tree builder takes a clock gate for a sink and reaches it when it reaches the registers, so
+# everything behind a gate comes later by the gate's own tree. u_store.u_buffer_gate stands beside
+# the root, yet its clock went 1.6 mm west and back and reached it at 6.89 ns, and the packet
+# buffer's and crossbar's registers behind it came at 8.1 to 8.9 ns against the partitions'
+# 6.73 ns (engine-route-04). A gate fed by the core tree through buffers alone, whose registers
+# come more than 0.3 ns after the target, takes its clock from the root by a trunk of
+# its own, and the padding below brings its registers back to the target.
+proc gate_trunk_buffer {block master from x y} {
+  global gate_trunk_buffers
+  set buffer [odb::dbInst_create $block $master gate_clkbuf_$gate_trunk_buffers]
+  set net [odb::dbNet_create $block gate_clknet_$gate_trunk_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $from
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr gate_trunk_buffers
+  return $net
+}
+
+proc fed_by_root {gate root_net} {
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL" && $net ne $root_net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [expr {$net eq $root_net}]
+}
+
+set gate_margin 0.3e-9
+set late_gates {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]] || [string match u_clocks.* [$inst getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set latest [latest_behind $gated $arrival]
+  if {$latest < $target + $gate_margin || ![fed_by_root $inst $root_net]} continue
+  lappend late_gates [list $inst $latest]
+}
+
+set gate_trunk_buffers 0
+foreach entry $late_gates {
+  lassign $entry gate latest
+  set clock [$gate findITerm CLK]
+  set old [$clock getNet]
+  set box [$gate getBBox]
+  set gate_x [$box xMin]
+  set gate_y [$box yMin]
+  set length [expr {abs($gate_x - $root_x) + abs($gate_y - $root_y)}]
+  set own [expr {max(1, int(ceil(double($length) / $step)))}]
+  set net [gate_trunk_buffer $block $buffer_master $root_net $root_x $root_y]
+  for {set index 1} {$index <= $own} {incr index} {
+    set travelled [expr {$index * $length / $own}]
+    set rise [expr {min($travelled, abs($gate_y - $root_y))}]
+    set x [expr {$root_x + ($gate_x > $root_x ? 1 : -1) * ($travelled - $rise)}]
+    set y [expr {$root_y + ($gate_y > $root_y ? 1 : -1) * $rise}]
+    set net [gate_trunk_buffer $block $buffer_master $net $x $y]
+  }
+  $clock disconnect
+  $clock connect $net
+  drop_unloaded $old
+  puts [format "Late gate %s: registers up to %.3f ns, now %d trunk buffers from the root" \
+    [$gate getName] [expr {$latest * 1e9}] [expr {$own + 1}]]
+}
+puts "Late clock gates: [llength $late_gates], $gate_trunk_buffers trunk buffers"
+if {[llength $late_gates]} {
+  estimate_parasitics -placement
+  set arrival [arrivals_by_net slow]
+}
+
 set delay_master [[ord::get_db] findMaster sg13g2_buf_16]
 set buffer_delay [expr {$::env(CLOCK_PAD_DELAY) * 1e-9}]
 set pads 0
