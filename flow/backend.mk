@@ -45,7 +45,7 @@ export CAP_MARGIN ?= 30
 export SLEW_MARGIN ?= 20
 
 $(BUILD)/cts.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/cts.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/clock_mux_flops.tcl $(SCRIPTS)/trim_delay_chains.tcl $(wildcard $(LEVEL_SCRIPTS)/pre_cts.tcl $(LEVEL_SCRIPTS)/post_cts.tcl $(LEVEL_SCRIPTS)/shift_balance.tcl) $(SCRIPTS)/shift_hold.tcl $(SCRIPTS)/partition_views.tcl $(wildcard $(PARTITION_TIMING)/*.lib $(PARTITION_TIMING)/*.lef) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/load.tcl $(SDC_FILE) constraints/$(LEVEL)/shift.sdc,REPAIR_DONT_USE CTS_ARGS CLOCK_TRUNK_STEP CLOCK_PAD_DELAY CTS_HOLD_MARGIN REPAIR_SETUP_MARGIN SHIFT_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN)
+	$(call stamp,$(SCRIPTS)/cts.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/clock_mux_flops.tcl $(SCRIPTS)/trim_delay_chains.tcl $(wildcard $(LEVEL_SCRIPTS)/pre_cts.tcl $(LEVEL_SCRIPTS)/post_cts.tcl $(LEVEL_SCRIPTS)/shift_balance.tcl) $(SCRIPTS)/shift_hold.tcl $(SCRIPTS)/partition_views.tcl $(wildcard $(PARTITION_TIMING)/*.lib $(PARTITION_TIMING)/*.lef) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/load.tcl $(SDC_FILE) constraints/$(LEVEL)/shift.sdc,REPAIR_DONT_USE CTS_ARGS CLOCK_TRUNK_STEP CLOCK_PAD_DELAY CTS_HOLD_MARGIN REPAIR_SETUP_MARGIN SETUP_REPAIR_ARGS SHIFT_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN)
 
 $(BUILD)/7_cts.odb: $(BUILD)/6_placed.odb $(BUILD)/cts.stamp $(PARTITION_LEF)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -65,7 +65,7 @@ export GRT_SETUP_LIMIT ?= 0.5
 export ANTENNA_MARGIN ?= 30
 
 $(BUILD)/global_route.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/global_route.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/pre_global_route.tcl $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SDC_FILE),REPAIR_DONT_USE GRT_ADJUSTMENTS GRT_SETUP_LIMIT ANTENNA_MARGIN CAP_MARGIN SLEW_MARGIN CTS_HOLD_MARGIN REPAIR_SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+	$(call stamp,$(SCRIPTS)/global_route.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/pre_global_route.tcl $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SDC_FILE),REPAIR_DONT_USE GRT_ADJUSTMENTS GRT_SETUP_LIMIT ANTENNA_MARGIN CAP_MARGIN SLEW_MARGIN CTS_HOLD_MARGIN REPAIR_SETUP_MARGIN SETUP_REPAIR_ARGS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
 $(BUILD)/8_global_route.odb: $(BUILD)/7_cts.odb $(BUILD)/global_route.stamp
 	$(call run_stage,$(SCRIPTS)/global_route.tcl,8_global_route)
@@ -102,7 +102,7 @@ export FINISH_INPUT = 9_route.odb
 endif
 
 $(BUILD)/eco.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE) constraints/$(LEVEL)/shift.sdc,REPAIR_DONT_USE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CAP_MARGIN ECO_SLEW_MARGIN SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN GRT_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+	$(call stamp,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE) constraints/$(LEVEL)/shift.sdc,REPAIR_DONT_USE ECO_SETUP_MARGIN SETUP_REPAIR_ARGS ECO_HOLD_MARGIN ECO_CAP_MARGIN ECO_SLEW_MARGIN SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN GRT_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
 # Two sessions: the functional repair, then the shift mode's hold repair and the routing.
 $(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(BUILD)/eco.stamp

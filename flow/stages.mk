@@ -29,6 +29,9 @@ $(SRAM_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 # Cells that no repair may use after synthesis (flow/scripts/load.tcl).
 export REPAIR_DONT_USE ?= sg13g2_buf_1
 
+# Further options of every setup repair (flow/LEVEL/config.mk).
+export SETUP_REPAIR_ARGS ?=
+
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 SCRIPTS = flow/scripts
 LEVEL_SCRIPTS = flow/$(LEVEL)
@@ -122,7 +125,7 @@ $(BUILD)/5_global_place.odb: $(BUILD)/4_grid.odb $(BUILD)/global_place.stamp
 
 # REPAIR AND DETAILED PLACEMENT
 $(BUILD)/place.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/place.tcl $(SCRIPTS)/load.tcl $(SCRIPTS)/corner_rc.tcl,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN REPAIR_DONT_USE)
+	$(call stamp,$(SCRIPTS)/place.tcl $(SCRIPTS)/load.tcl $(SCRIPTS)/corner_rc.tcl,SETUP_SLACK_MARGIN SETUP_REPAIR_ARGS HOLD_SLACK_MARGIN REPAIR_DONT_USE)
 
 $(BUILD)/6_placed.odb: $(BUILD)/5_global_place.odb $(BUILD)/place.stamp
 	$(call run_stage,$(SCRIPTS)/place.tcl,6_placed)

@@ -68,6 +68,14 @@ export PLACE_DENSITY = 0.64
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
 
+# SETUP REPAIR
+# The resizer's rebuffering put chains of up to 36 sg13g2_buf_2 in series on local nets of the
+# re-encapsulator, 4.3 ns on u_reencap.join_valid_q, and global route stopped at -1.171 ns
+# (engine-route-05). The chains come from the placement and tree repairs, never from the
+# partition's. The top's setup repairs size, swap, clone and split loads, but do not buffer;
+# long wires and fanout are still buffered by the electrical repair.
+export SETUP_REPAIR_ARGS = -skip_buffering
+
 # CLOCK TREE
 
 # The partitions' clock pins are driven by a trunk of their own, a buffer every 500 um, and the

@@ -138,7 +138,7 @@ estimate_parasitics -placement
 # Both corners are loaded, so setup is repaired at the slow corner and hold at the fast one.
 # Capacitance keeps a margin for the routed wires, which the SRAM outputs' 64 fF limit needs.
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns 100 {*}$::env(SETUP_REPAIR_ARGS)
 repair_timing -hold -setup_margin $::env(REPAIR_SETUP_MARGIN) -hold_margin $::env(CTS_HOLD_MARGIN)
 
 # DETAILED PLACEMENT

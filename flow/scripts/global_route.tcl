@@ -35,7 +35,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns 100 {*}$::env(SETUP_REPAIR_ARGS)
 repair_timing -hold -setup_margin $::env(REPAIR_SETUP_MARGIN) -hold_margin $::env(CTS_HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement

@@ -9,7 +9,7 @@ repair_design
 
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at the slow corner and hold at the fast one.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 {*}$::env(SETUP_REPAIR_ARGS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # DETAILED PLACEMENT
