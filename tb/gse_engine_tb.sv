@@ -1629,8 +1629,78 @@ module gse_engine_tb;
     check_model_counts(1, EVT_CELL_DROP, 1);
     check_model_counts(3, EVT_TIMEOUT, 1);
     check_model_counts(3, EVT_COLLISION, 0);
+    counter_carries();
     check_hand_made();
     check_counters();
+  endtask
+
+  // COUNTER CARRIES
+  // Orphans wrap the low byte of every partition's orphan counter once, and the counter check at the
+  // end of the run reads them. Then each round takes COUNT_TOP_2 to 255 modulo 256 and sends the
+  // error that wraps it during a read of that counter, one core cycle later in each round, so that
+  // the carry is added from the cycle before the snapshot to the cycle after it. The read's request
+  // rises on the third apb_clk edge of the round, and the error is sent a whole number of core periods
+  // less a half from that edge, so both are taken on core edges a fixed number of cycles apart
+  // whatever the phase between the clocks.
+  localparam int CARRY_ROUNDS = 5;
+
+  task automatic send_route_errors(int count);
+    repeat (count) begin
+      decision bogus = new();
+      bogus.handle = 99;
+      bogus.bogus = 1;
+      decisions.push_back(bogus);
+    end
+  endtask
+
+  task automatic wait_decisions();
+    for (int waited = 0; waited < 1000 && (decisions.size() != 0 || presented != null); waited++)
+      @(negedge core_clk_out);
+    if (decisions.size() != 0 || presented != null)
+      fail("errors: decisions for no descriptor not taken");
+  endtask
+
+  task automatic counter_carries();
+    bit [31:0] value;
+    int earlier;
+    int orphans[4];
+
+    // orphans of 16 bytes, words back to back
+    for (int p = 0; p < 4; p++) begin
+      gse_pdu orphan = make_pdu(p, 7, 13, 2'b10);
+      orphans[p] = model[p].events_low[EVT_ORPHAN];
+      repeat (2) begin
+        carrier_frame frame = new(7);
+        repeat (128)
+          frame.add(packet_middle(orphan, 8'hC4, 0, 13), orphan);
+        queue_frame(p, frame);
+      end
+    end
+    wait_feeds();
+    drain(20000.0, "errors, orphans");
+    for (int p = 0; p < 4; p++)
+      check_model_counts(p, EVT_ORPHAN, orphans[p] + 256);
+
+    // aimed reads of COUNT_TOP_2
+    for (int round = 0; round < CARRY_ROUNDS; round++) begin
+      send_route_errors(255 - route_errors_sent % 256);
+      wait_decisions();
+      earlier = route_errors_sent;
+      @(posedge apb_clk);
+      fork
+        apb_read(ADDR_COUNT_TOP + 12'(4 * TOP_ROUTE_ERRORS), value);
+        begin
+          #(3 * APB_PERIOD + fast_period * (round - 4.5));
+          send_route_errors(1);
+        end
+      join
+      wait_decisions();
+
+      // The one error sent during the transfer may fall before or after the snapshot.
+      if (int'(value) != earlier && int'(value) != earlier + 1)
+        fail($sformatf("errors: COUNT_TOP_2 read %0d across its carry in round %0d, expected %0d or %0d", value,
+                       round, earlier, earlier + 1));
+    end
   endtask
 
   // BACK-PRESSURE
