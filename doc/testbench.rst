@@ -243,13 +243,12 @@ in N.
 Mutants
 -------
 
-Sign-off's mutant check (``--only bench,mutants``, configurations as committed, bench at
-1e313f9, RTL at b180a8a) catches 26 of 30 mutants over all modules and 15 of 20 in control logic
-in ``gse_reasm``. The full-list case of the ``contexts`` run came after that run and catches one
-more ``gse_reasm`` mutant (``~more_q`` stuck at 0 in the cell buffer's free join), run alone with
-the same draw. In ``gse_engine`` the same check, with the bench at 17fa94c and the RTL at
-462141d, catches 29 of 30 and 20 of 20. Apart from the counters' survivor below the table, the
-survivors change nothing that a port of the engine shows, so no short test can catch them:
+Sign-off's mutant check, in the partition's sign-off of reasm-route-06 (bench of 414970b, RTL of
+d33ef65), catches 27 of 30 mutants over all modules and 15 of 20 in control logic in ``gse_reasm``,
+with three more drawn that are equivalent. In ``gse_engine`` the check run alone (``--only
+lock,design,bench,mutants``), with the bench at 1e9d3a7 and the RTL at 462141d, catches 30 of 30
+and 20 of 20. The survivors of ``gse_reasm`` change nothing that a port of the engine shows, so no
+short test can catch them:
 
 .. list-table::
    :header-rows: 1
@@ -277,15 +276,6 @@ survivors change nothing that a port of the engine shows, so no short test can c
      - It is cleared by the first clock edge after reset and acts only with ``cur_valid_q``,
        which is reset.
 
-The survivor of ``gse_engine`` is ``!serve[i]`` stuck at 1 in the carry grant of the event
-counters (``gse_counters``). The counter being served is then granted again in the next cycle,
-after its carry has been taken. The high half of the next counter is read a cycle ahead, so the
-second grant reads the high half before the first sum is written and writes it back without the
-carry, and the count loses 256. APB shows the loss only once a counter has counted 256 events,
-and no bench run reads a counter after that many, so the mutant passes every run. A run that
-counts 256 events of one kind and then reads that counter would catch it. The counters'
-assertion on the grant fires on it, but mutants run without assertions.
-
 The bench adds, for the mutants that a port does show, an end fragment too short for its CRC at
 a frame end (a lookup would free the live context), Total Length above 4,096 bytes on a live
 entry (a collision count), short PDUs whose reservations wait while a PDU of another length is
@@ -297,6 +287,12 @@ full-cell check (the chain free on a full queue). At the top it adds two cases:
   period after the pins fall, ``core_clk_out`` must run at the ``core_fast_clk`` period, which
   needs the rate mux's own reset on both pins (a mux that only followed the cleared
   ``CTRL.rate_n`` would pause for the handover).
+* Near the end of ``errors``, 256 orphans on every partition wrap the low byte of each orphan
+  counter once, and five reads of ``COUNT_TOP_2`` each meet the route error that wraps it, one
+  core cycle later in each round. The carry of a wrapped low byte is then written from the cycle
+  before the snapshot to the cycle after it, once through the forwarding branch of the
+  snapshot's selection. A second grant of the served counter (``!serve[i]`` stuck at 1) loses
+  256 from an orphan count.
 * At the start of ``errors``, 65 pages are filled from reset with the decisions held, then a
   one-page PDU and a seven-page PDU come from partition 0. The first is dropped and a
   three-page PDU follows, so its chain runs from the freed page to a page above the held ones
