@@ -240,8 +240,11 @@ module gse_pktbuf (
   logic [8:0]       reader_row;
   logic             queue_pop;
 
-  assign reader_more_pages = (reader_left_q + 10'(reader_offset_q)) > 10'd16;
-  assign reader_fetch      = reader_active_q & reader_more_pages & ~reader_next_valid_q;
+  // The fetch decision is registered: it is computed a cycle ahead from the
+  // reader's next state, so that the link table's read and the drop walker
+  // start from a register and not from the words-left adder.
+  logic reader_fetch_q;
+  assign reader_fetch      = reader_fetch_q;
   assign reader_row        = {reader_page_q, reader_offset_q[3:2]};
   assign reader_claim      = reader_claim_q;
 
@@ -283,6 +286,7 @@ module gse_pktbuf (
   logic       page_end_next;
   logic       issue_next;
   logic [1:0] bank_next;
+  logic       fetch_next;
 
   always_comb begin
     active_next           = reader_active_q;
@@ -321,6 +325,8 @@ module gse_pktbuf (
   assign page_end_next = offset_next == 4'd14;
   assign issue_next    = active_next & (reserved_next != 3'(READ_DEPTH)) & ~(page_end_next & ~last_next & ~link_ahead_valid_next);
   assign bank_next     = page_next[1:0] + offset_next[1:0];
+  assign reader_more_pages = (left_next + 10'(offset_next)) > 10'd16;
+  assign fetch_next    = active_next & reader_more_pages & ~link_ahead_valid_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -337,6 +343,7 @@ module gse_pktbuf (
       reader_page_end_q   <= 1'b0;
       reader_bank_q       <= '0;
       reader_claim_q      <= '0;
+      reader_fetch_q      <= 1'b0;
     end else begin
       reader_active_q     <= active_next;
       reader_page_q       <= page_next;
@@ -350,6 +357,7 @@ module gse_pktbuf (
       reader_last_q       <= last_next;
       reader_page_end_q   <= page_end_next;
       reader_bank_q       <= bank_next;
+      reader_fetch_q      <= fetch_next;
       for (int b = 0; b < 4; b++) begin
         reader_claim_q[b] <= issue_next & ((bank_next == 2'(b)) | (pair_next & (bank_next + 2'd1 == 2'(b))));
       end
