@@ -126,6 +126,15 @@ for {set index 0} {$index < [llength $partitions] - 1} {incr index} {
 set row_dbu [expr {round($row_height * $dbu)}]
 odb::dbBlockage_create $block [[[lindex $partitions 0] getBBox] xMin] [expr {$partition_bottom - $row_dbu}] \
   [[[lindex $partitions end] getBBox] xMax] $partition_bottom
+# The rows between the partitions' north edge and the core's hold the carriers' port buffers
+# only. A soft blockage keeps global placement out of them and lets the port and repair buffers
+# in: global placement had spread 497 cells there, among them the link table's registers, and
+# scan stitching by location then joined them to the band 1.9 mm south, where the electrical
+# repair put buffers over the partitions that detailed placement could not legalize (DPL-0036,
+# 8 buffers, at 2f30508).
+set north_strip [odb::dbBlockage_create $block [[[lindex $partitions 0] getBBox] xMin] \
+  [[[lindex $partitions 0] getBBox] yMax] [[[lindex $partitions end] getBBox] xMax] [$core yMax]]
+$north_strip setSoft
 
 # PINS
 # Carriers enter above their partition at the north edge, the router and APB leave at the east
