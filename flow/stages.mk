@@ -124,11 +124,14 @@ $(BUILD)/5_global_place.odb: $(BUILD)/4_grid.odb $(BUILD)/global_place.stamp
 	$(call run_stage,$(SCRIPTS)/global_place.tcl,5_global_place)
 
 # REPAIR AND DETAILED PLACEMENT
+# A level may give its own script (PLACE_SCRIPT) and the files that it sources (PLACE_INPUTS).
+PLACE_SCRIPT ?= $(SCRIPTS)/place.tcl
+PLACE_INPUTS ?=
 $(BUILD)/place.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/place.tcl $(SCRIPTS)/load.tcl $(SCRIPTS)/corner_rc.tcl,SETUP_SLACK_MARGIN SETUP_REPAIR_ARGS HOLD_SLACK_MARGIN REPAIR_DONT_USE)
+	$(call stamp,$(PLACE_SCRIPT) $(PLACE_INPUTS) $(SCRIPTS)/load.tcl $(SCRIPTS)/corner_rc.tcl,SETUP_SLACK_MARGIN SETUP_REPAIR_ARGS HOLD_SLACK_MARGIN REPAIR_DONT_USE)
 
 $(BUILD)/6_placed.odb: $(BUILD)/5_global_place.odb $(BUILD)/place.stamp
-	$(call run_stage,$(SCRIPTS)/place.tcl,6_placed)
+	$(call run_stage,$(PLACE_SCRIPT),6_placed)
 
 # TIMING BY MODE
 MODES = func_w func_n shift

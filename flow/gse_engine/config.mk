@@ -75,6 +75,11 @@ export HOLD_SLACK_MARGIN = 0.05
 # partition's. The top's setup repairs size, swap, clone and split loads, but do not buffer;
 # long wires and fanout are still buffered by the electrical repair.
 export SETUP_REPAIR_ARGS = -skip_buffering
+# At placement, a first setup pass may buffer and its rebuffer chains are removed before the
+# pass above (flow/gse_engine/place.tcl): without buffering, placement of bca7a3a stopped at
+# -1.479 ns on long wires of the re-encapsulator.
+PLACE_SCRIPT = flow/gse_engine/place.tcl
+PLACE_INPUTS = flow/gse_engine/rebuffer_chains.tcl
 
 # CLOCK TREE
 
