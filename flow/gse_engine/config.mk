@@ -81,6 +81,12 @@ export SETUP_REPAIR_ARGS = -skip_buffering
 PLACE_SCRIPT = flow/gse_engine/place.tcl
 PLACE_INPUTS = flow/gse_engine/rebuffer_chains.tcl
 
+# ECO
+# Rerouting after the ECO moved the capture clock of the packet-buffer banks: hold repaired to
+# +0.031 ns read -0.061 ns at the fast corner on four SRAM data inputs once routed (engine-route-07),
+# so the top's ECO repairs hold with a margin above that move.
+export ECO_HOLD_MARGIN = 0.12
+
 # CLOCK TREE
 
 # The partitions' clock pins are driven by a trunk of their own, a buffer every 500 um, and the
