@@ -51,6 +51,10 @@ proc registers_behind {net} {
 }
 
 # The scan clock's loads, through the tree builder's buffers, whose instance matches a pattern.
+# The search stops at inverters: a falling-edge flop behind one must keep it. Synthesis gave the
+# APB and core test muxes' falling-edge enable flops one inverter on scan_clk, the search went
+# through it, and the chain then clocked u_apb_test_mux.enable1_q on the rising edge (the top's
+# equivalence check on engine-route-07).
 proc scan_loads {net patterns} {
   set found {}
   foreach iterm [net_loads $net] {
@@ -62,7 +66,7 @@ proc scan_loads {net patterns} {
     }
     if {$matched} {
       lappend found $iterm
-    } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
       set output [output_iterm $inst]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
         lappend found {*}[scan_loads [$output getNet] $patterns]
