@@ -33,6 +33,10 @@ reasm-route-05   gse_reasm   211f437  routed, ECO, GDS    -0.389    -0.389    +0
 engine-route-02  gse_engine  0a1ad06  global route        -1.650    -439.5    +0.020     149       not routed  not read
 engine-route-03  gse_engine  23ad5f7  detailed route      -4.016    -894.8    -0.269     0         944 (pass)  not read
 engine-route-04  gse_engine  568901c  routed, ECO, GDS    -0.910    -50.24    -0.150     0         not read    1,305,500
+reasm-route-06   gse_reasm   414970b  routed, ECO, GDS    -0.0786   -0.0786   +0.055     0         0           1,043,715
+engine-route-05  gse_engine  414970b  global route        -1.171    -4.246    -0.003     0         not routed  not read
+engine-route-06  gse_engine  d045fec  global route        -0.647    -5.294    +0.015     0         not routed  not read
+engine-route-07  gse_engine  5d5ff2e  routed, ECO, GDS    +0.060    0.000     -0.061     0         0           1,291,884
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -60,7 +64,16 @@ with GDS and views (``engine-route-04.rst``); its figures are sign-off's from th
 that the record lists, and DRC had not finished.
 
 From reasm-route-04 on, the flow's stages after placement carry the commit of their scripts;
-the RTL is that of d33ef65. ``engine-tree-01.rst`` records the trials of the top's clock tree,
+the RTL is that of d33ef65 up to engine-route-04, 462141d for engine-route-05 and -06, and
+2f30508 for engine-route-07 (the partition's RTL is d33ef65's throughout).
+
+reasm-route-06 is the partition of the clean clone's build at 414970b, signed off in full
+(``reasm-route-06.rst``); the build of engine-route-06 made the same partition again,
+database for database, and that of engine-route-07 made one with the same sign-off figures. engine-route-05 and engine-route-06 stopped at global
+route on its setup limit, and their figures are that stage's (``engine-route-05.rst``,
+``engine-route-06.rst``). engine-route-07 is the top of a clean clone's build at 5d5ff2e, routed
+through the ECO stage with GDS and views and judged by a whole ``signoff run``; its figures are
+sign-off's (``engine-route-07.rst``). ``engine-tree-01.rst`` records the trials of the top's clock tree,
 which stopped after the tree.
 
 ``floorplan-check.rst`` records the floorplan check and the CI placement run failing on bad
@@ -86,6 +99,11 @@ scan-sim-03    both        568901c  final (engine-route-04)          all 20 chai
 flat-03        both        568901c  final (engine-route-04)          targets pass; flat timing fails on setup
                                                                      inside the partitions only, hold met in
                                                                      every mode; clock tree fails (func_w)
+xcheck-04      both        5d5ff2e  final (engine-route-07)          no unknown control output after reset
+scan-sim-04    both        5d5ff2e  final (engine-route-07)          all 20 chains intact, 3,420 shift cycles
+idle-power-03  both        5d5ff2e  final with parasitics            idle 24.91 mW, 8.8% of workload (282.98 mW)
+flat-04        both        5d5ff2e  final (engine-route-07)          targets pass; flat timing and clock tree
+                                                                     fail in every mode (``tb/pending``)
 =============  ==========  =======  ===============================  ==========================================
 
 The records of xcheck-01, scan-sim-01 and idle-power-01 each show their check failing on a bad
@@ -93,4 +111,5 @@ input; the later rows ran the same scripts. flat-02 is the own sign-off checks o
 every mode and corner (``engine-route-01.rst``); the flat timing and clock tree records of
 engine-route-01 show those checks failing. xcheck-03, scan-sim-03 and flat-03 ran the same scripts on the
 clean clone's build of engine-route-04 (``engine-route-04.rst``); the clock tree check's shift
-sessions had not finished when the record was written.
+sessions had not finished when the record was written. xcheck-04, scan-sim-04, idle-power-03 and
+flat-04 ran the same scripts on engine-route-07 (``engine-route-07.rst``).

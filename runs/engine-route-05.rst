@@ -61,4 +61,4 @@ the global routes than on placement estimates, while the launch clock read 0.3 n
 tree's long wires are routed on Metal4 and Metal5 at about a quarter of the resistance that the
 clock wire estimate assumes, so padding that balances the tree on placement estimates leaves
 branches with long wires early. This is open, and the tree's figures after routing are in
-engine-route-06.
+engine-route-07.

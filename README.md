@@ -10,9 +10,9 @@ each) stand in a row along the north edge, and the top level (`gse_engine`) with
 buffer, router interface, beam queues, re-encapsulator and APB registers fills the band beneath.
 The design holds 20 SRAMs of the kit.
 
-![Routed top level](runs/engine-route-04_final.png)
+![Routed top level](runs/engine-route-07_final.png)
 
-The picture is the routed top level of run engine-route-04, built from a clean checkout: the four
+The picture is the routed top level of run engine-route-07, built from a clean checkout: the four
 partitions' abstracts along the north edge, the top's logic in the band beneath and the
 packet-buffer banks on the south edge. The routed partition of reasm-route-04 is in
 `runs/gse_reasm_routed.png`.
@@ -22,53 +22,61 @@ packet-buffer banks on the south edge. The routed partition of reasm-route-04 is
 The design is **not signed off**. Open items stand in `tb/pending` with their figures.
 
 - **RTL freeze.** The RTL was frozen at commit d33ef65, which every run up to engine-route-04
-  used. One change came after it, with a report as its reason: 462141d splits the top's counter
-  update over two core cycles, since 745 of the 780 worst endpoints at the top's global route
-  were its one-cycle read, increment and write-back (engine-route-03). No layout has been built
-  from it yet. From the freeze on, coverage runs in CI (99.3% of lines and 97.3% of branches in
-  the partition, 99.5% and 98.2% at the top), and an RTL change needs a reason from a report, a
-  review or a failing test, given in its commit.
+  used. Two changes came after it, each with a report as its reason: 462141d splits the top's
+  counter update over two core cycles, since 745 of the 780 worst endpoints at the top's global
+  route were its one-cycle read, increment and write-back (engine-route-03); 2f30508 registers the
+  packet buffer's fetch decision a cycle ahead from the reader's next state, since the top's
+  global route stopped at -0.647 ns on the words-left adder in series with the link table's read
+  (engine-route-06). The partition's RTL is that of d33ef65. From the freeze on, coverage runs in
+  CI (99.3% of lines and 97.3% of branches in the partition, 99.5% and 98.2% at the top, on
+  462141d), and an RTL change needs a reason from a report, a review or a failing test, given in
+  its commit. On 2f30508 the top's bench passes its 21 items, coverage reads 99.5% of lines and
+  98.3% of branches, and the mutants 30 of 30 and 20 of 20 in control logic (`signoff run --only
+  lock,design,bench,mutants,coverage`).
 - **Flow.** The flow reads each corner's wire capacitance as sign-off does (1.12 times the
   extraction rules' at the slow corner, 0.88 at the fast), and on the partition's routed layout
   its timing then equals sign-off's (eco-trial-01). The ECO stage repairs the functional mode,
   then the shift mode's hold, and routes every net again within its global route.
-- **Partition** (reasm-route-05, built by `make -j2 signoff` from a clean checkout): 25 sign-off
-  checks pass, among them LVS, DRC, antenna, equivalence, crossings, the bench on the final
-  netlist, power (43.35 mW), IR drop and clocks. Setup misses by 0.389 ns on one endpoint at the
-  slow corner, and 5 SRAM data inputs exceed their slew limit.
-- **Top** (engine-route-04, built by `make engine-final` from a clean checkout on the partition
-  of reasm-route-05, through the tree, global and detailed routing, the ECO stage, GDS and
-  views). Sign-off ran in parts: design, size, placement, structure, grid, parasitics, corners,
-  routing, antenna, equivalence, LVS, IR drop (VSS 0.131%, VDD 0.104%), constrained, exceptions
-  and sdc pass; setup misses by 0.910 ns at the slow corner and output hold by 0.150 ns in shift,
-  12 pins exceed their slew limit, port registers spread 0.78 ns against 0.5 ns, and the macros
-  check finds the placed partition abstract's obstructions beside the routed one in the database. DRC, power, the gate-level bench,
-  the RTL comparison, crossings and levels have not run on it. The scan clock is balanced in
-  shift at the tree, and the top is placed at a density of 0.64, which routed without overflow
-  (engine-route-03 and engine-route-04).
-- **Own checks** on engine-route-04 with reasm-route-05 (the clean clone's build): targets pass;
-  flat timing meets hold in every mode and corner, shift included, now that the tree stage
-  balances the scan clock, and misses setup by 0.389 ns at the slow corner only inside the
-  partitions; the flat clock tree misses insertion (8.765 ns slow) and skew (2.530 ns slow,
-  1.205 ns fast) in func_w, from the spread of the top's own registers; the four-state check
-  and the scan shift simulation (20 chains) pass on the final netlists. Idle power (8.6%) is still the figure of engine-route-01.
+- **Partition** (reasm-route-06, built by `make -j2 signoff` from a clean checkout at 414970b, and
+  built again with the same figures in engine-route-07's tree): 26 sign-off checks pass, among
+  them LVS, DRC, antenna, equivalence, crossings, the bench on the final netlist, power
+  (43.17 mW), IR drop and clocks. Setup misses by 0.0786 ns on one endpoint at the slow corner
+  (`u_egress.link_query_cell`), and 5 SRAM data inputs exceed their slew limit (0.656 ns against
+  0.595 ns).
+- **Top** (engine-route-07, `make -j2 engine-final` from a clean checkout at 5d5ff2e on that
+  partition, through the tree, global and detailed routing, the ECO stage, GDS and views, then a
+  whole `signoff run`): 22 checks pass, among them LVS, DRC, antenna, crossings, the bench on
+  the final netlist, the RTL comparison, power (259.5 mW) and IR drop (VDD 0.177%, VSS 0.124%).
+  Setup meets in every mode and corner (+0.060 ns). Open: hold -0.061 ns at the fast corner on
+  four packet-buffer data inputs, one clock-mux output with a fanout of 9 against 8, clock slew
+  at 3 registers and scan_clk port registers spread 1.28 ns against 1.2 ns in shift, and the
+  partition's own open run. The equivalence check fails on one APB test-mux flop that the
+  shift balance moved to the other clock edge, a flow fault that b189f02 mends, and the record
+  check has no top row yet. engine-route-08 rebuilds the top from the tree with that fix and a
+  larger ECO hold margin (see its record).
+- **Own checks** on engine-route-07: targets pass; the four-state check and the scan shift
+  simulation (20 chains, 3,420 cycles) pass on the final netlists; idle power is 8.8% of the
+  workload's. Flat timing fails on the partition's setup miss, the bank hold miss, and hold
+  in shift inside the partitions (-0.150 ns at the fast corner). The flat clock tree fails:
+  insertion 6.171 ns (slow) against 5.1 ns and core skew 1.316 ns (slow) and 0.675 ns (fast)
+  against 0.6 ns.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Carried throughput, mode W | 12,000 Mb/s | 12,367 Mb/s, every PDU delivered | bench `workload_w`, d33ef65 |
-| Carried throughput, mode N | 6,000 Mb/s | 6,396 Mb/s, every PDU delivered | bench `workload_n`, d33ef65 |
-| Switch W to N to W mid-stream | no packet lost or corrupted | passes | bench `switch`, d33ef65 |
+| Carried throughput, mode W | 12,000 Mb/s | 12,367 Mb/s, every PDU delivered | bench `workload_w`, 2f30508 |
+| Carried throughput, mode N | 6,000 Mb/s | 6,396 Mb/s, every PDU delivered | bench `workload_n`, 2f30508 |
+| Switch W to N to W mid-stream | no packet lost or corrupted | passes | bench `switch`, 2f30508 |
 | Header to context decision | 6 core cycles | 5 cycles, RTL assertion on every lookup | bench, d33ef65 |
 | CRC-32 update of a 64-bit word | 1 cycle | one-cycle unit, RTL assertion against a byte-serial reference | bench, d33ef65 |
-| Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.2% | signoff coverage in CI on 462141d (top), 67b972e (partition) |
-| Setup, slow corner with OCV, all modes | 0 ns | partition -0.389 ns (reasm-route-05); top -0.910 ns (engine-route-04) | reasm-route-05 at 211f437, engine04-quick on engine-route-04 at 568901c |
-| Hold, all corners and modes | 0 ns | partition met (+0.054 ns, reasm-route-05); top output hold -0.150 ns in shift and -0.046 ns in func_w (engine-route-04); flat over both levels met in every mode and corner (+0.005 ns worst) | reasm-route-05, engine04-quick, flat-03 on engine-route-04 |
-| Static IR drop per rail | 1.5% a level | partition 0.040% (VDD), 0.035% (VSS) (reasm-route-05); top 0.104% (VDD), 0.131% (VSS) (engine-route-04) | reasm-route-05, engine04-ir |
-| Idle standard-cell power | at most 15% of workload | 8.6% on the final netlists with parasitics (23.45 of 271.62 mW) | idle-power-02 on engine-route-01 |
-| Core skew | 0.6 ns | 2.530 ns slow, 1.717 ns typical, 1.205 ns fast, flat over both levels (func_w) | flat-03 on engine-route-04 |
-| Insertion delay from the core clock port | 5.1 ns | 8.765 ns slow, 5.589 ns typical, 3.749 ns fast (func_w) | flat-03 on engine-route-04 |
+| Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.3% | signoff coverage on 2f30508 (top) and in the partition's run of engine-route-07's tree |
+| Setup, slow corner with OCV, all modes | 0 ns | partition -0.0786 ns, one endpoint (reasm-route-06); top met, +0.060 ns (engine-route-07) | `signoff run` of reasm-route-06 at 414970b and of engine-route-07 at 5d5ff2e |
+| Hold, all corners and modes | 0 ns | partition met (+0.055 ns, reasm-route-06); top -0.061 ns at the fast corner on 4 packet-buffer data inputs (engine-route-07); flat over both levels -0.150 ns in shift at the fast corner inside the partitions | reasm-route-06, engine-route-07, flat-04 on engine-route-07 |
+| Static IR drop per rail | 1.5% a level | partition 0.040% (VDD), 0.03% (VSS) (reasm-route-06); top 0.177% (VDD), 0.124% (VSS) (engine-route-07) | `signoff run` of reasm-route-06 and engine-route-07 |
+| Idle standard-cell power | at most 15% of workload | 8.8% on the final netlists with parasitics (24.91 of 282.98 mW) | idle-power-03 on engine-route-07 |
+| Core skew | 0.6 ns | 1.316 ns slow, 0.935 ns typical, 0.675 ns fast, flat over both levels, the same in every mode | flat-04 on engine-route-07 |
+| Insertion delay from the core clock port | 5.1 ns | 6.171 ns slow, 4.034 ns typical, 2.763 ns fast (func_w); 6.415 ns slow in func_n, 5.736 ns in shift | flat-04 on engine-route-07 |
 | Utilization at floorplan | 52% at each level | partition 52.3%, top's own area 52.1% | reasm-06, engine-07 |
-| Channels between partitions | under 30 um | 24.96 um | targets check on build/final |
+| Channels between partitions | under 30 um | 24.96 um | targets check on engine-route-07 |
 
 Sizes: the partition synthesizes to about 35,000 logic cells and the top's own logic to 39,758
 (BEAM_QUEUE_DEPTH = 4, the allowed depth nearest the planned size), against 16,000 planned for
