@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before any design work by readers who had only the requirements and the
 plan. Each fault below was shown with a concrete case and fixed in the plan before the RTL.
 Rows R13 to R17 come from a second reading of the plan against the same requirements. A test
-that has not run yet is marked as planned. Bench results are from the testbench at commit d33ef65,
-and other results name the run that gave them.
+that has not run yet is marked as planned. Bench results are from the testbench at commit d33ef65 and
+again at 2f30508, and other results name the run that gave them.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,7 @@ and other results name the run that gave them.
      - high
      - ``core_clk_out`` forwards the rate-muxed clock, so the router and the modulator pause
        with the engine.
-     - ``switch`` passes with the router and modulator models on ``core_clk_out``. ``core_clk_out`` is a generated clock in func_w and func_n. In shift the functional clocks are held low ahead of the rate mux, so ``core_clk_out`` is constant and carries no clock to time. Its insertion on the routed top is open (engine-route-01)
+     - ``switch`` passes with the router and modulator models on ``core_clk_out``. ``core_clk_out`` is a generated clock in func_w and func_n. In shift the functional clocks are held low ahead of the rate mux, so ``core_clk_out`` is constant and carries no clock to time. Its insertion on the routed top, 1.684 ns (func_w) and 1.941 ns (func_n) at the slow corner, is in the integration notes (engine-route-07, ``scripts/clock_out_latency.tcl``)
    * - R7
      - A fixed write rotation needs a phase counter in each partition. A partition that wakes
        from its idle gate, or leaves a core reset one cycle apart, writes into the wrong bank.
@@ -75,20 +75,20 @@ and other results name the run that gave them.
      - high
      - Under ``test_mode`` each synchronized reset follows its pin. Synchronizer and clock-mux
        flops stay out of the chains. Test entry keeps ``core_fast_clk`` running.
-     - the scan shift simulation passes on all 20 chains of the placed design with the resets held inactive (run scan-sim-01), and of the routed top on the routed partitions (scan-sim-02, engine-route-01). The crossings check passes in shift on both levels' synthesized netlists, the only netlists that it searches in shift, and in func_w and func_n on the routed partition (reasm-route-04, reasm-route-05) and the routed top (engine-route-01, with the configuration of ac7d6ab). The reset-synchronizer and clock-mux flops are plain ``sg13g2_dfrbpq_1``, outside every chain
+     - the scan shift simulation passes on all 20 chains of the placed design with the resets held inactive (run scan-sim-01), and of the routed top on the routed partitions (scan-sim-02 on engine-route-01, scan-sim-04 on engine-route-07: 20 chains, 3,420 shift cycles). The crossings check passes in shift on both levels' synthesized netlists, the only netlists that it searches in shift, and in func_w and func_n on the routed partition (reasm-route-04, reasm-route-05) and the routed top (engine-route-01, with the configuration of ac7d6ab); it passes again on the routed partition of reasm-route-06 (12 items) and the routed top of engine-route-07 (16 items). The reset-synchronizer and clock-mux flops are plain ``sg13g2_dfrbpq_1``, outside every chain
    * - R9
      - With the top and the carrier FIFOs clocked while idle, idle power is about 20% of the
        workload's against a limit of 15%.
      - medium
      - The top's logic is gated by group and the FIFO storage through per-entry gates, so an
        idle engine clocks only port registers, synchronizers and wake logic.
-     - idle 8.6% of workload (23.45 mW against 271.62 mW of standard cells) on the final netlists of both levels with their extracted parasitics (run idle-power-02, on engine-route-01 and reasm-route-04); 9.4% on the synthesized netlists (idle-power-01)
+     - idle 8.8% of workload (24.91 mW against 282.98 mW of standard cells) on the final netlists of both levels with their extracted parasitics (run idle-power-03, on engine-route-07 and the partition of reasm-route-06); 8.6% on engine-route-01 (idle-power-02) and 9.4% on the synthesized netlists (idle-power-01)
    * - R10
      - The SRAM's clock-to-output at the slow corner leaves about 0.65 ns for 1.5 to 2.3 mm of
        wire from a bank to the re-encapsulator.
      - medium
      - Read data are registered beside each bank and take their own cycle.
-     - placed slow-corner timing of ``gse_engine``: the bank read path meets (run engine-03)
+     - placed slow-corner timing of ``gse_engine``: the bank read path meets (run engine-03); on the routed top of engine-route-07 setup meets in every mode and corner at sign-off (+0.060 ns worst)
    * - R11
      - A header in byte lane 6 or 7 puts its fragment ID in the next word three cycles later
        in W, which leaves no spare cycle in the 6-cycle bound, and a CRC verdict cannot fit at

@@ -196,7 +196,28 @@ Top ports
      - chain outputs
 
 The core ports are timed on the clock at ``core_clk_out``, which the router and the modulator
-use. Chains 4p to 4p+3 belong to partition p, and chains 16 to 19 to the top's own logic.
+use. Its insertion delay from the selected core clock port, rising edge, on the routed top of
+engine-route-07 with extracted parasitics (``scripts/clock_out_latency.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - slow
+     - typical
+     - fast
+   * - func_w (from ``core_fast_clk``)
+     - 1.684 ns
+     - 1.034 ns
+     - 0.661 ns
+   * - func_n (from ``core_slow_clk``)
+     - 1.941 ns
+     - 1.199 ns
+     - 0.785 ns
+
+The router's and the modulator's trees are balanced to it at chip level. The engine's own core
+registers see the clock later, 5.49 ns on average at the slow corner in func_w on the same run
+(``tb/pending`` gives the flat figures). Chains 4p to 4p+3 belong to partition p, and chains 16 to 19 to the top's own logic.
 
 Partition ports
 ---------------
