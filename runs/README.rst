@@ -37,6 +37,7 @@ reasm-route-06   gse_reasm   414970b  routed, ECO, GDS    -0.0786   -0.0786   +0
 engine-route-05  gse_engine  414970b  global route        -1.171    -4.246    -0.003     0         not routed  not read
 engine-route-06  gse_engine  d045fec  global route        -0.647    -5.294    +0.015     0         not routed  not read
 engine-route-07  gse_engine  5d5ff2e  routed, ECO, GDS    +0.060    0.000     -0.061     0         0           1,291,884
+engine-route-08  gse_engine  b189f02  routed, ECO, GDS    -0.041    -0.041    -0.055     0         not run     not read
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -65,16 +66,18 @@ that the record lists, and DRC had not finished.
 
 From reasm-route-04 on, the flow's stages after placement carry the commit of their scripts;
 the RTL is that of d33ef65 up to engine-route-04, 462141d for engine-route-05 and -06, and
-2f30508 for engine-route-07 (the partition's RTL is d33ef65's throughout).
+2f30508 for engine-route-07 and -08 (the partition's RTL is d33ef65's throughout).
 
 reasm-route-06 is the partition of the clean clone's build at 414970b, signed off in full
-(``reasm-route-06.rst``); the build of engine-route-06 made the same partition again,
-database for database, and that of engine-route-07 made one with the same sign-off figures. engine-route-05 and engine-route-06 stopped at global
-route on its setup limit, and their figures are that stage's (``engine-route-05.rst``,
-``engine-route-06.rst``). engine-route-07 is the top of a clean clone's build at 5d5ff2e, routed
-through the ECO stage with GDS and views and judged by a whole ``signoff run``; its figures are
-sign-off's (``engine-route-07.rst``). ``engine-tree-01.rst`` records the trials of the top's clock tree,
-which stopped after the tree.
+(``reasm-route-06.rst``); the build of engine-route-06 made the same partition again, database
+for database, and that of engine-route-07 made one with the same sign-off figures.
+engine-route-05 and engine-route-06 stopped at global route on its setup limit, and their
+figures are that stage's (``engine-route-05.rst``, ``engine-route-06.rst``). engine-route-07 is
+the top of a clean clone's build at 5d5ff2e, routed through the ECO stage with GDS and views and
+judged by a whole ``signoff run``; its figures are sign-off's (``engine-route-07.rst``).
+engine-route-08 rebuilt that top from the tree stage at b189f02; its figures are from two
+partial sign-off runs (``engine-route-08.rst``). ``engine-tree-01.rst`` records the trials of the
+top's clock tree, which stopped after the tree.
 
 ``floorplan-check.rst`` records the floorplan check and the CI placement run failing on bad
 inputs. ``gse_reasm_placed.png`` and ``gse_engine_placed.png`` show reasm-06 and engine-07.

@@ -51,9 +51,12 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
   four packet-buffer data inputs, one clock-mux output with a fanout of 9 against 8, clock slew
   at 3 registers and scan_clk port registers spread 1.28 ns against 1.2 ns in shift, and the
   partition's own open run. The equivalence check fails on one APB test-mux flop that the
-  shift balance moved to the other clock edge, a flow fault that b189f02 mends, and the record
-  check has no top row yet. engine-route-08 rebuilds the top from the tree with that fix and a
-  larger ECO hold margin (see its record).
+  shift balance moved to the other clock edge, a flow fault that b189f02 mends.
+  engine-route-08 rebuilt the top from the tree with that fix and a larger ECO hold margin, and
+  two partial sign-off runs judged it: equivalence passes; setup misses by 0.041 ns on one
+  endpoint at the slow corner and the same bank inputs miss hold by 0.055 ns at the fast corner;
+  its figures are the top's first row of `runs/signoff.csv`. DRC, LVS, power, IR drop, the
+  benches and the own checks did not run on engine-route-08.
 - **Own checks** on engine-route-07: targets pass; the four-state check and the scan shift
   simulation (20 chains, 3,420 cycles) pass on the final netlists; idle power is 8.8% of the
   workload's. Flat timing fails on the partition's setup miss, the bank hold miss, and hold
@@ -69,8 +72,8 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
 | Header to context decision | 6 core cycles | 5 cycles, RTL assertion on every lookup | bench, d33ef65 |
 | CRC-32 update of a 64-bit word | 1 cycle | one-cycle unit, RTL assertion against a byte-serial reference | bench, d33ef65 |
 | Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.3% | signoff coverage on 2f30508 (top) and in the partition's run of engine-route-07's tree |
-| Setup, slow corner with OCV, all modes | 0 ns | partition -0.0786 ns, one endpoint (reasm-route-06); top met, +0.060 ns (engine-route-07) | `signoff run` of reasm-route-06 at 414970b and of engine-route-07 at 5d5ff2e |
-| Hold, all corners and modes | 0 ns | partition met (+0.055 ns, reasm-route-06); top -0.061 ns at the fast corner on 4 packet-buffer data inputs (engine-route-07); flat over both levels -0.150 ns in shift at the fast corner inside the partitions | reasm-route-06, engine-route-07, flat-04 on engine-route-07 |
+| Setup, slow corner with OCV, all modes | 0 ns | partition -0.0786 ns, one endpoint (reasm-route-06); top met, +0.060 ns (engine-route-07), -0.041 ns on one endpoint (engine-route-08) | `signoff run` of reasm-route-06 at 414970b, of engine-route-07 at 5d5ff2e and of engine-route-08 at b189f02 |
+| Hold, all corners and modes | 0 ns | partition met (+0.055 ns, reasm-route-06); top -0.061 ns at the fast corner on 4 packet-buffer data inputs (engine-route-07), -0.055 ns on 3 (engine-route-08); flat over both levels -0.150 ns in shift at the fast corner inside the partitions | reasm-route-06, engine-route-07, flat-04 on engine-route-07 |
 | Static IR drop per rail | 1.5% a level | partition 0.040% (VDD), 0.03% (VSS) (reasm-route-06); top 0.177% (VDD), 0.124% (VSS) (engine-route-07) | `signoff run` of reasm-route-06 and engine-route-07 |
 | Idle standard-cell power | at most 15% of workload | 8.8% on the final netlists with parasitics (24.91 of 282.98 mW) | idle-power-03 on engine-route-07 |
 | Core skew | 0.6 ns | 1.316 ns slow, 0.935 ns typical, 0.675 ns fast, flat over both levels, the same in every mode | flat-04 on engine-route-07 |
