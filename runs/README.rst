@@ -107,6 +107,8 @@ scan-sim-04    both        5d5ff2e  final (engine-route-07)          all 20 chai
 idle-power-03  both        5d5ff2e  final with parasitics            idle 24.91 mW, 8.8% of workload (282.98 mW)
 flat-04        both        5d5ff2e  final (engine-route-07)          targets pass; flat timing and clock tree
                                                                      fail in every mode (``tb/pending``)
+flat-05        both        b189f02  final (engine-route-08)          clock tree fails in every mode; flat timing
+                                                                     fails in func_w and func_n, shift in part
 =============  ==========  =======  ===============================  ==========================================
 
 The records of xcheck-01, scan-sim-01 and idle-power-01 each show their check failing on a bad

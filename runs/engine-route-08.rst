@@ -51,5 +51,16 @@ The equivalence miss of engine-route-07 is gone. The bank hold miss stayed: the 
 the smaller margin, so the margin is not the cause. The missing endpoints are all data inputs
 of the fourth bank, whose clock passes its own gate and six padding buffers; they moved by at
 least 0.17 ns between the repair's parasitics and the routed extraction, where the rest of the
-design moved little. The cause is open. DRC, LVS, antenna, power, IR drop, the benches, the RTL comparison, crossings and the own
-checks did not run on this layout; engine-route-07's runs give those figures.
+design moved little. The cause is open.
+
+Own checks (flat-05): the flat clock tree reads insertion 6.163, 4.028 and 2.758 ns in func_w at
+the slow, typical and fast corners (6.323 ns slow in func_n, 5.710 ns in shift) and core skew
+1.313, 0.933 and 0.669 ns in every mode, against 5.1 and 0.6 ns. Flat timing in func_w and
+func_n: setup -0.079 ns at the slow corner (5 endpoints, the partitions' own miss and the top's),
+hold -0.055 ns fast and -0.039 ns typical (the bank inputs); shift at the slow corner meets
+(hold +0.032 ns). Its shift sessions at the typical and fast corners had not finished when this
+was written.
+
+DRC, LVS, antenna, power, IR drop, the benches, the RTL comparison, crossings, the four-state
+check, the scan shift simulation and idle power did not run on this layout; engine-route-07's
+runs give those figures.
