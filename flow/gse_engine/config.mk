@@ -89,12 +89,14 @@ export ECO_HOLD_MARGIN = 0.12
 
 # CLOCK TREE
 
-# The partitions' clock pins are driven by a trunk of their own, a buffer every 500 um, and the
-# top's registers are padded to the partitions' registers in steps of one sg13g2_buf_16, as the
-# tree builder's own delay buffers (0.106 ns at the slow corner). With a buffer every 250 um the
-# trunk took 1.5 ns, and padding with sg13g2_buf_4 overshot by up to 2 ns where the last pad
-# buffer drove a whole branch.
-export CLOCK_TRUNK_STEP = 500
+# The partitions' clock pins are driven by a trunk of their own and the top's registers are padded
+# to the partitions' registers in steps of one sg13g2_buf_16, as the tree builder's own delay
+# buffers (0.106 ns at the slow corner). With a buffer every 250 um the trunk took 1.5 ns, and
+# padding with sg13g2_buf_4 overshot by up to 2 ns where the last pad buffer drove a whole branch.
+# A buffer every 500 um gave the far partitions six buffers and 1.16 ns from the test mux to their
+# pins (engine-route-08, flat clock tree check); every 700 um gives them four, 673 um apart, since
+# a stage's own delay outweighs its wire's on Metal4 and above.
+export CLOCK_TRUNK_STEP = 700
 export CLOCK_PAD_DELAY = 0.106
 
 # GLOBAL ROUTE

@@ -1,3 +1,5 @@
+source flow/gse_engine/clock_root.tcl
+
 # MUX OUTPUT BUFFERS
 # The tree builder put the first buffer behind the rate mux's gating cell where that buffer's own
 # loads lay, and the gate drove 231 fF to it at a 1.45 ns slew and took 1.18 ns at the slow
@@ -92,6 +94,65 @@ foreach pin $pins {
   }
 }
 puts "Partition clock trunk: [expr {$stages + 1}] buffers a partition, $trunk_buffers in all"
+
+# TRUNK BALANCE
+# The nearer partitions' chains end in buffers at their pins and run shorter wires, so their pins
+# saw the clock 0.26 to 0.32 ns before the far ones (engine-route-08), and the flat skew took that
+# in. A pin earlier than the latest by more than half a padding buffer gets padding buffers at its
+# chain's end.
+estimate_parasitics -placement
+set pad_delay [expr {$::env(CLOCK_PAD_DELAY) * 1e-9}]
+# The arrivals are read at the pins once the timer has propagated the clocks through the new trunk.
+::clock_arrival::latencies
+set pin_times [dict create]
+foreach pin $pins {
+  dict set pin_times $pin [pin_arrival "[[$pin getInst] getName]/core_clk" core_fast slow]
+}
+set latest_pin [tcl::mathfunc::max {*}[dict values $pin_times]]
+set pin_pads 0
+foreach pin $pins {
+  set count [expr {int(round(($latest_pin - [dict get $pin_times $pin]) / $pad_delay))}]
+  if {$count <= 0} continue
+  set net [$pin getNet]
+  set box [[[$net getFirstOutput] getInst] getBBox]
+  $pin disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $buffer_master partition_clkpad_$pin_pads]
+    set next [odb::dbNet_create $block partition_clkpadnet_$pin_pads]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $next
+    $buffer setLocation [$box xMax] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set net $next
+    incr pin_pads
+  }
+  $pin connect $net
+  puts [format "Trunk balance: %s %.3f ns before the latest pin, %d buffers" [[$pin getInst] getName] \
+    [expr {($latest_pin - [dict get $pin_times $pin]) * 1e9}] $count]
+}
+puts "Trunk balance: $pin_pads buffers"
+
+# REGISTER ROOT
+# The test mux's OR gate drives the partitions' trunks, and the top's own tree hangs behind one
+# buffer beside it, so that the gate drives five inputs at hand: with the top's branches on it as
+# well it drove nine loads (against a fanout limit of eight) at a 0.57 ns slew (engine-route-08).
+set register_root [odb::dbInst_create $block $buffer_master clock_register_root]
+set register_net [odb::dbNet_create $block clock_register_root_net]
+$register_net setSigType CLOCK
+set moved_loads 0
+foreach iterm [loads $root_net] {
+  if {[string match partition_clkbuf_* [[$iterm getInst] getName]]} continue
+  $iterm disconnect
+  $iterm connect $register_net
+  incr moved_loads
+}
+[$register_root findITerm A] connect $root_net
+[$register_root findITerm X] connect $register_net
+$register_root setLocation $root_x $root_y
+$register_root setPlacementStatus PLACED
+set root_net $register_net
+puts "Register root: $moved_loads loads of the top's tree behind one buffer"
 
 # REGISTER TREE PADDING
 # The top's registers are brought to the partitions' registers: each clock net of the top gets

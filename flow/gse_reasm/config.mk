@@ -54,3 +54,10 @@ export SCAN_CHAINS = 4
 export PLACE_DENSITY = 0.60
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
+
+# ECO
+# Five data inputs of the second cell bank read 0.598 to 0.656 ns of slew at the slow corner,
+# against a limit of 0.595 ns, once routed again after the ECO, whose repair had kept a margin of
+# 20% (reasm-route-06). Their drivers are sg13g2_buf_2 cells 330 um from the pins. The partition's
+# ECO repairs slew with a margin of 40%.
+export ECO_SLEW_MARGIN = 40
