@@ -45,7 +45,7 @@ export CAP_MARGIN ?= 30
 export SLEW_MARGIN ?= 20
 
 $(BUILD)/cts.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/cts.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/clock_mux_flops.tcl $(SCRIPTS)/trim_delay_chains.tcl $(wildcard $(LEVEL_SCRIPTS)/pre_cts.tcl $(LEVEL_SCRIPTS)/post_cts.tcl $(LEVEL_SCRIPTS)/clock_root.tcl $(LEVEL_SCRIPTS)/shift_balance.tcl) $(SCRIPTS)/shift_hold.tcl $(SCRIPTS)/partition_views.tcl $(wildcard $(PARTITION_TIMING)/*.lib $(PARTITION_TIMING)/*.lef) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/load.tcl $(SDC_FILE) constraints/$(LEVEL)/shift.sdc,REPAIR_DONT_USE CTS_ARGS CLOCK_TRUNK_STEP CLOCK_PAD_DELAY CTS_HOLD_MARGIN REPAIR_SETUP_MARGIN SETUP_REPAIR_ARGS SHIFT_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN)
+	$(call stamp,$(SCRIPTS)/cts.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/clock_mux_flops.tcl $(SCRIPTS)/trim_delay_chains.tcl $(wildcard $(LEVEL_SCRIPTS)/pre_cts.tcl $(LEVEL_SCRIPTS)/post_cts.tcl $(LEVEL_SCRIPTS)/clock_root.tcl $(LEVEL_SCRIPTS)/shift_balance.tcl) $(SCRIPTS)/shift_hold.tcl $(SCRIPTS)/partition_views.tcl $(wildcard $(PARTITION_TIMING)/*.lib $(PARTITION_TIMING)/*.lef) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/load.tcl $(SDC_FILE) constraints/$(LEVEL)/shift.sdc,REPAIR_DONT_USE CTS_ARGS CLOCK_TRUNK_STEP FAR_CLOCK_PIN CLOCK_PAD_DELAY CTS_HOLD_MARGIN REPAIR_SETUP_MARGIN SETUP_REPAIR_ARGS SHIFT_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN)
 
 $(BUILD)/7_cts.odb: $(BUILD)/6_placed.odb $(BUILD)/cts.stamp $(PARTITION_LEF)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports

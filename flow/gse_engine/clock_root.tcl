@@ -171,6 +171,50 @@ proc gather_mux_gates {x y} {
   }
 }
 
+# FAR CLOCK PINS
+# The tree builder left a register's clock pin on a branch that runs 2 mm to its leaf buffers:
+# u_reencap.read_open_q sat 600 um from the buffer that drove it, and its clock slew was 250 ps
+# at the typical corner against 150 ps (engine-route-08). A register's or SRAM's clock pin more
+# than FAR_CLOCK_PIN from the buffer that drives it gets a buffer of its own beside it, so that
+# the long wire ends on a buffer's input.
+proc buffer_far_clock_pins {limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set origin [[$driver getInst] getBBox]
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      set pin_name [[$iterm getMTerm] getName]
+      if {[string match RM_IHPSG13_* $master_name]} {
+        if {$pin_name ne "A_CLK"} continue
+      } elseif {$pin_name ne "CLK" || [regexp {^sg13g2_(buf|inv|s?lgcp)_} $master_name]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set distance [expr {abs([$box xMin] - [$origin xMin]) + abs([$box yMin] - [$origin yMin])}]
+      if {$distance <= $limit} continue
+      set buffer [odb::dbInst_create $block $master clock_far_$added]
+      set far_net [odb::dbNet_create $block clock_farnet_$added]
+      $far_net setSigType CLOCK
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $far_net
+      $iterm connect $far_net
+      set cell [$inst getBBox]
+      $buffer setLocation [$cell xMin] [$cell yMax]
+      $buffer setPlacementStatus PLACED
+      puts [format "Far clock pin: %s/%s %.0f um from [[$driver getInst] getName]" [$inst getName] [[$iterm getMTerm] getName] [expr {$distance / 1000.0}]]
+      incr added
+    }
+  }
+  puts "Far clock pins: $added buffers"
+}
+
 drop_dummy_chains
 own_mux_inverters
 hoist_mux_gates 8 100000
@@ -178,3 +222,4 @@ set rate_or [[ord::get_db_block] findInst u_clocks.u_rate_mux.u_or]
 set test_or [[ord::get_db_block] findInst u_clocks.u_core_test_mux.u_or]
 set root_box [$test_or getBBox]
 gather_mux_gates [$root_box xMin] [$root_box yMin]
+buffer_far_clock_pins [expr {int($::env(FAR_CLOCK_PIN) * 1000)}]

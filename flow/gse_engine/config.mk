@@ -97,6 +97,8 @@ export ECO_HOLD_MARGIN = 0.12
 # pins (engine-route-08, flat clock tree check); every 700 um gives them four, 673 um apart, since
 # a stage's own delay outweighs its wire's on Metal4 and above.
 export CLOCK_TRUNK_STEP = 700
+# A register or SRAM clock pin farther than this (um) from its clock buffer gets a buffer of its own.
+export FAR_CLOCK_PIN = 250
 export CLOCK_PAD_DELAY = 0.106
 
 # GLOBAL ROUTE
