@@ -93,10 +93,14 @@ export ECO_SETUP_MARGIN ?= 0.5
 export ECO_HOLD_MARGIN ?= 0.03
 export ECO_CAP_MARGIN ?= 30
 export ECO_SLEW_MARGIN ?= 20
+# A second round repairs setup and hold on the ECO's routed database, whose extraction then times
+# every net that the round leaves as it is (eco2.tcl).
+export ECO2_SETUP_MARGIN ?= 0.05
+export ECO2_HOLD_MARGIN ?= 0.03
 # ECO = 0 takes the routed database as it is.
 ECO ?= 1
 ifeq ($(ECO),1)
-export FINISH_INPUT = 10_eco.odb
+export FINISH_INPUT = 11_eco2.odb
 else
 export FINISH_INPUT = 9_route.odb
 endif
@@ -110,6 +114,15 @@ $(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(BUILD)/eco.stamp
 	rm -f $@ $(BUILD)/10_eco_placed.odb
 	$(OPENROAD) $(SCRIPTS)/eco.tcl 2>&1 | tee $(BUILD)/logs/10_eco.log
 	$(OPENROAD) $(SCRIPTS)/eco_route.tcl 2>&1 | tee $(BUILD)/logs/10_eco_route.log
+	@test -f $@
+
+$(BUILD)/eco2.stamp: FORCE
+	$(call stamp,$(SCRIPTS)/eco2.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE),REPAIR_DONT_USE SETUP_REPAIR_ARGS ECO2_SETUP_MARGIN ECO2_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN)
+
+$(BUILD)/11_eco2.odb: $(BUILD)/10_eco.odb $(BUILD)/eco2.stamp
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	rm -f $@
+	$(OPENROAD) $(SCRIPTS)/eco2.tcl 2>&1 | tee $(BUILD)/logs/11_eco2.log
 	@test -f $@
 
 # The routed partition's abstract, under a name of its own so that it can stand beside the placed

@@ -1,0 +1,94 @@
+# The ECO's second round: setup and hold once more, on the routed ECO database's own extraction.
+# The first round times the nets that its repairs split or add on estimates from placement. On the
+# top its hold repair split the 7-load net of u_store.u_pktbuf.bank_data_q[244]: with the
+# platform's wire values it read +0.239 ns at u_store.u_pktbuf.g_bank[3].u_bank.u_macro/A_DIN[52]
+# and added nothing there, and even with the extraction's own resistance and capacitance per um
+# the estimate of what stayed on that net read 0.295 pF against the extraction's 0.169 pF
+# (+0.130 ns). The routed layout read -0.056 ns (engine-route-08). Here every net that the round
+# does not change keeps its extraction, so the repairs see what sign-off sees, and they keep a
+# small margin (ECO2_SETUP_MARGIN, ECO2_HOLD_MARGIN).
+set ::clock_tree_built 1
+set input $::env(BUILD)/10_eco.odb
+source flow/scripts/load.tcl
+source flow/scripts/via_resistance.tcl
+source flow/scripts/clock_report.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+set spef $::env(BUILD)/eco2.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_corner_spef $spef
+report_worst_slack -min
+report_worst_slack -max
+
+# Each net's pins and their cells' places, to find the nets that the round changes.
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+  }]
+}
+set block [ord::get_db_block]
+remove_fillers
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_pins $net]
+}
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed [$inst getName]
+  }
+}
+
+global_route -start_incremental
+estimate_parasitics -placement
+read_corner_spef $spef
+repair_timing -setup -setup_margin $::env(ECO2_SETUP_MARGIN) -repair_tns 100 {*}$::env(SETUP_REPAIR_ARGS)
+repair_timing -hold -setup_margin $::env(ECO2_SETUP_MARGIN) -hold_margin $::env(ECO2_HOLD_MARGIN)
+foreach name $placed {
+  [$block findInst $name] setPlacementStatus LOCKED
+}
+detailed_placement
+foreach name $placed {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+global_connect
+
+# Every signal wire goes, and the router connects the nets again within their global routes, as in
+# the first round. With only the changed nets and those on the SRAMs', partitions' and die's pins
+# routed again, the router rejected its own off-grid accesses to those pins in the kept wires
+# (DRT-1010), and once those went too it found 950,231 violations after its first pass on
+# engine-route-08's top, and 296,978 at 60% of the first pass on the partition.
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {!([dict exists $before [$net getName]] && [dict get $before [$net getName]] eq [net_pins $net])} {
+    incr changed
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO round 2: $changed nets changed"
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/eco2_congestion.rpt
+
+# DETAILED ROUTE, ANTENNAS AND FILL
+set violations $::env(BUILD)/reports/eco2_drc.rpt
+detailed_route -output_drc $violations -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_route -output_drc $violations -verbose 1
+  incr rounds
+}
+check_antennas -report_file $::env(BUILD)/reports/eco2_antennas.txt
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+  error "unrouted nets remain after the ECO's second round"
+}
+write_db $::env(BUILD)/11_eco2.odb
