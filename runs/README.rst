@@ -38,6 +38,8 @@ engine-route-05  gse_engine  414970b  global route        -1.171    -4.246    -0
 engine-route-06  gse_engine  d045fec  global route        -0.647    -5.294    +0.015     0         not routed  not read
 engine-route-07  gse_engine  5d5ff2e  routed, ECO, GDS    +0.060    0.000     -0.061     0         0           1,291,884
 engine-route-08  gse_engine  b189f02  routed, ECO, GDS    -0.041    -0.041    -0.055     0         not run     not read
+engine-route-09  gse_engine  10265a1  routed, ECO, GDS    +0.094    0.000     -0.032     0         not run     not read
+reasm-route-07   gse_reasm   1ff22ed  routed, ECO 2, GDS  -0.183    -0.391    +0.064     0         0           1,042,975
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -76,8 +78,13 @@ figures are that stage's (``engine-route-05.rst``, ``engine-route-06.rst``). eng
 the top of a clean clone's build at 5d5ff2e, routed through the ECO stage with GDS and views and
 judged by a whole ``signoff run``; its figures are sign-off's (``engine-route-07.rst``).
 engine-route-08 rebuilt that top from the tree stage at b189f02; its figures are from two
-partial sign-off runs (``engine-route-08.rst``). ``engine-tree-01.rst`` records the trials of the
-top's clock tree, which stopped after the tree.
+partial sign-off runs (``engine-route-08.rst``).
+engine-route-09 rebuilt that top from the tree stage with the clock root of 10265a1 on the
+partition of reasm-route-06; its figures are the flow's final report (``engine-route-09.rst``), and no
+``signoff run`` judged it. reasm-route-07 rebuilt the partition from the tree stage with the
+scripts of 1ff22ed, through the ECO's second round, and its figures are a whole ``signoff run``'s
+(``reasm-route-07.rst``). ``eco-trial-02.rst`` records why the ECO has a second round.
+``engine-tree-01.rst`` records the trials of the top's clock tree, which stopped after the tree.
 
 ``floorplan-check.rst`` records the floorplan check and the CI placement run failing on bad
 inputs. ``gse_reasm_placed.png`` and ``gse_engine_placed.png`` show reasm-06 and engine-07.
