@@ -38,7 +38,7 @@ foreach net [$block getNets] {
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed [$inst getName]
+    lappend placed [list [$inst getName] [[$inst getMaster] getName]]
   }
 }
 
@@ -47,12 +47,21 @@ estimate_parasitics -placement
 read_corner_spef $spef
 repair_timing -setup -setup_margin $::env(ECO2_SETUP_MARGIN) -repair_tns 100 {*}$::env(SETUP_REPAIR_ARGS)
 repair_timing -hold -setup_margin $::env(ECO2_SETUP_MARGIN) -hold_margin $::env(ECO2_HOLD_MARGIN)
-foreach name $placed {
-  [$block findInst $name] setPlacementStatus LOCKED
+# Cells that were placed before the round stay where they are, except those that the repair
+# resized: locked, two upsized cells overlapped their neighbours on the top (DPL-0033).
+foreach entry $placed {
+  lassign $entry name master
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+  }
 }
 detailed_placement
-foreach name $placed {
-  [$block findInst $name] setPlacementStatus PLACED
+foreach entry $placed {
+  set inst [$block findInst [lindex $entry 0]]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 global_connect
 
