@@ -197,7 +197,7 @@ Top ports
 
 The core ports are timed on the clock at ``core_clk_out``, which the router and the modulator
 use. Its insertion delay from the selected core clock port, rising edge, on the routed top of
-engine-route-07 with extracted parasitics (``scripts/clock_out_latency.tcl``):
+engine-route-10 with extracted parasitics (``scripts/clock_out_latency.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -207,16 +207,16 @@ engine-route-07 with extracted parasitics (``scripts/clock_out_latency.tcl``):
      - typical
      - fast
    * - func_w (from ``core_fast_clk``)
-     - 1.684 ns
-     - 1.034 ns
-     - 0.661 ns
+     - 1.122 ns
+     - 0.703 ns
+     - 0.462 ns
    * - func_n (from ``core_slow_clk``)
-     - 1.941 ns
-     - 1.199 ns
-     - 0.785 ns
+     - 1.123 ns
+     - 0.703 ns
+     - 0.462 ns
 
 The router's and the modulator's trees are balanced to it at chip level. The engine's own core
-registers see the clock later, 5.49 ns on average at the slow corner in func_w on the same run
+registers see the clock later, 4.20 ns on average for the top's registers at the slow corner in func_w on the same run
 (``tb/pending`` gives the flat figures). Chains 4p to 4p+3 belong to partition p, and chains 16 to 19 to the top's own logic.
 
 Partition ports

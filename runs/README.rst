@@ -40,6 +40,7 @@ engine-route-07  gse_engine  5d5ff2e  routed, ECO, GDS    +0.060    0.000     -0
 engine-route-08  gse_engine  b189f02  routed, ECO, GDS    -0.041    -0.041    -0.055     0         not run     not read
 engine-route-09  gse_engine  10265a1  routed, ECO, GDS    +0.094    0.000     -0.032     0         not run     not read
 reasm-route-07   gse_reasm   1ff22ed  routed, ECO 2, GDS  -0.183    -0.391    +0.064     0         0           1,042,975
+engine-route-10  gse_engine  1ff22ed  routed, ECO 2, GDS  -0.275    -6.637    +0.070     0         not run     not read
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -84,6 +85,9 @@ partition of reasm-route-06; its figures are the flow's final report (``engine-r
 ``signoff run`` judged it. reasm-route-07 rebuilt the partition from the tree stage with the
 scripts of 1ff22ed, through the ECO's second round, and its figures are a whole ``signoff run``'s
 (``reasm-route-07.rst``). ``eco-trial-02.rst`` records why the ECO has a second round.
+engine-route-10 rebuilt the top from the tree stage with the scripts of 1ff22ed on reasm-route-07
+(the second round again after 9830632); its figures are from two partial sign-off runs
+(``engine-route-10.rst``).
 ``engine-tree-01.rst`` records the trials of the top's clock tree, which stopped after the tree.
 
 ``floorplan-check.rst`` records the floorplan check and the CI placement run failing on bad

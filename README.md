@@ -10,9 +10,9 @@ each) stand in a row along the north edge, and the top level (`gse_engine`) with
 buffer, router interface, beam queues, re-encapsulator and APB registers fills the band beneath.
 The design holds 20 SRAMs of the kit.
 
-![Routed top level](runs/engine-route-07_final.png)
+![Routed top level](runs/engine-route-10_final.png)
 
-The picture is the routed top level of run engine-route-07, built from a clean checkout: the four
+The picture is the routed top level of run engine-route-10: the four
 partitions' abstracts along the north edge, the top's logic in the band beneath and the
 packet-buffer banks on the south edge. The routed partition of reasm-route-04 is in
 `runs/gse_reasm_routed.png`.
@@ -36,33 +36,34 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
 - **Flow.** The flow reads each corner's wire capacitance as sign-off does (1.12 times the
   extraction rules' at the slow corner, 0.88 at the fast), and on the partition's routed layout
   its timing then equals sign-off's (eco-trial-01). The ECO stage repairs the functional mode,
-  then the shift mode's hold, and routes every net again within its global route.
-- **Partition** (reasm-route-06, built by `make -j2 signoff` from a clean checkout at 414970b, and
-  built again with the same figures in engine-route-07's tree): 26 sign-off checks pass, among
-  them LVS, DRC, antenna, equivalence, crossings, the bench on the final netlist, power
-  (43.17 mW), IR drop and clocks. Setup misses by 0.0786 ns on one endpoint at the slow corner
-  (`u_egress.link_query_cell`), and 5 SRAM data inputs exceed their slew limit (0.656 ns against
-  0.595 ns).
-- **Top** (engine-route-07, `make -j2 engine-final` from a clean checkout at 5d5ff2e on that
-  partition, through the tree, global and detailed routing, the ECO stage, GDS and views, then a
-  whole `signoff run`): 22 checks pass, among them LVS, DRC, antenna, crossings, the bench on
-  the final netlist, the RTL comparison, power (259.5 mW) and IR drop (VDD 0.177%, VSS 0.124%).
-  Setup meets in every mode and corner (+0.060 ns). Open: hold -0.061 ns at the fast corner on
-  four packet-buffer data inputs, one clock-mux output with a fanout of 9 against 8, clock slew
-  at 3 registers and scan_clk port registers spread 1.28 ns against 1.2 ns in shift, and the
-  partition's own open run. The equivalence check fails on one APB test-mux flop that the
-  shift balance moved to the other clock edge, a flow fault that b189f02 mends.
-  engine-route-08 rebuilt the top from the tree with that fix and a larger ECO hold margin, and
-  two partial sign-off runs judged it: equivalence passes; setup misses by 0.041 ns on one
-  endpoint at the slow corner and the same bank inputs miss hold by 0.055 ns at the fast corner;
-  its figures are the top's first row of `runs/signoff.csv`. DRC, LVS, power, IR drop, the
-  benches and the own checks did not run on engine-route-08.
-- **Own checks** on engine-route-07: targets pass; the four-state check and the scan shift
-  simulation (20 chains, 3,420 cycles) pass on the final netlists; idle power is 8.8% of the
-  workload's. Flat timing fails on the partition's setup miss, the bank hold miss, and hold
-  in shift inside the partitions (-0.150 ns at the fast corner). The flat clock tree fails:
-  insertion 6.171 ns (slow) against 5.1 ns and core skew 1.316 ns (slow) and 0.675 ns (fast)
-  against 0.6 ns.
+  then the shift mode's hold, and routes every net again within its global route; a second round
+  repairs setup and hold once more on that routed layout's own extraction and routes again
+  (eco-trial-02). At the top the clock muxes' gates take their clock without the tree's buffers
+  ahead of them (`flow/gse_engine/clock_root.tcl`), and in the partition the entry gate sits on
+  the `core_clk` pin's net.
+- **Partition** (reasm-route-07, the placement of reasm-route-06 rebuilt from the tree stage at
+  1ff22ed, one whole `signoff run`): 25 sign-off checks pass, among them LVS, DRC, antenna,
+  equivalence, crossings, the bench on the final netlist, power (43.08 mW), IR drop and clocks.
+  Setup misses by 0.183 ns on 3 endpoints at the slow corner (the context stage's CRC path), and
+  an SRAM mask input driven by a distant tie cell and a write enable exceed their slew limits.
+  reasm-route-06 (414970b, built by `make -j2 signoff` from a clean checkout) had missed setup by
+  0.0786 ns on another path.
+- **Top** (engine-route-10, the synthesis and placement of engine-route-07 rebuilt from the tree
+  stage at 1ff22ed on reasm-route-07, two partial `signoff run`s): equivalence, parasitics,
+  corners, exceptions, constraints and SDC pass; hold meets in every mode and corner (+0.070 ns);
+  setup misses by 0.275 ns on 50 endpoints behind the input port `mod_tready`; one packet-buffer
+  data input exceeds its slew limit; the clock check fails on the clock ports driving the muxes'
+  flops without a tree and a 159 ps clock slew at one of them. DRC, LVS, power, IR drop, the
+  benches and crossings did not run on it. The last whole top run, engine-route-07 (5d5ff2e, from
+  a clean checkout), passed 22 checks, among them LVS, DRC, antenna, crossings, the bench on the
+  final netlist, the RTL comparison, power (259.5 mW) and IR drop (VDD 0.177%, VSS 0.124%).
+- **Own checks.** The flat clock tree on engine-route-10 meets the insertion limit (4.649 ns
+  against 5.1 ns at the slow corner) and misses core skew (0.906 ns slow, 0.634 ns typical,
+  0.466 ns fast, against 0.6 ns). On engine-route-07: targets pass; the four-state check and the
+  scan shift simulation (20 chains, 3,420 cycles) pass on the final netlists; idle power is 8.8%
+  of the workload's; flat timing fails on the partition's setup miss, the bank hold miss, and
+  hold in shift inside the partitions (-0.150 ns at the fast corner). Flat timing and the
+  simulations did not run on engine-route-10.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -72,12 +73,12 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
 | Header to context decision | 6 core cycles | 5 cycles, RTL assertion on every lookup | bench, d33ef65 |
 | CRC-32 update of a 64-bit word | 1 cycle | one-cycle unit, RTL assertion against a byte-serial reference | bench, d33ef65 |
 | Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.3% | signoff coverage on 2f30508 (top) and in the partition's run of engine-route-07's tree |
-| Setup, slow corner with OCV, all modes | 0 ns | partition -0.0786 ns, one endpoint (reasm-route-06); top met, +0.060 ns (engine-route-07), -0.041 ns on one endpoint (engine-route-08) | `signoff run` of reasm-route-06 at 414970b, of engine-route-07 at 5d5ff2e and of engine-route-08 at b189f02 |
-| Hold, all corners and modes | 0 ns | partition met (+0.055 ns, reasm-route-06); top -0.061 ns at the fast corner on 4 packet-buffer data inputs (engine-route-07), -0.055 ns on 3 (engine-route-08); flat over both levels -0.150 ns in shift at the fast corner inside the partitions | reasm-route-06, engine-route-07, flat-04 on engine-route-07 |
-| Static IR drop per rail | 1.5% a level | partition 0.040% (VDD), 0.03% (VSS) (reasm-route-06); top 0.177% (VDD), 0.124% (VSS) (engine-route-07) | `signoff run` of reasm-route-06 and engine-route-07 |
+| Setup, slow corner with OCV, all modes | 0 ns | partition -0.183 ns, 3 endpoints (reasm-route-07); top -0.275 ns, 50 endpoints behind `mod_tready` (engine-route-10); the top met at +0.060 ns on engine-route-07 | `signoff run` of reasm-route-07 and engine-route-10 at 1ff22ed, of engine-route-07 at 5d5ff2e |
+| Hold, all corners and modes | 0 ns | partition met (+0.064 ns, reasm-route-07); top met (+0.070 ns, engine-route-10); flat over both levels -0.150 ns in shift at the fast corner inside the partitions (engine-route-07) | reasm-route-07, engine-route-10, flat-04 on engine-route-07 |
+| Static IR drop per rail | 1.5% a level | partition 0.041% (reasm-route-07); top 0.177% (VDD), 0.124% (VSS) (engine-route-07; not run on engine-route-10) | `signoff run` of reasm-route-07 and engine-route-07 |
 | Idle standard-cell power | at most 15% of workload | 8.8% on the final netlists with parasitics (24.91 of 282.98 mW) | idle-power-03 on engine-route-07 |
-| Core skew | 0.6 ns | 1.316 ns slow, 0.935 ns typical, 0.675 ns fast, flat over both levels, the same in every mode | flat-04 on engine-route-07 |
-| Insertion delay from the core clock port | 5.1 ns | 6.171 ns slow, 4.034 ns typical, 2.763 ns fast (func_w); 6.415 ns slow in func_n, 5.736 ns in shift | flat-04 on engine-route-07 |
+| Core skew | 0.6 ns | 0.906 ns slow, 0.634 ns typical, 0.466 ns fast, flat over both levels, the same in func_w, func_n and shift at the slow corner | flat-07 on engine-route-10 |
+| Insertion delay from the core clock port | 5.1 ns | 4.649 ns slow, 3.019 ns typical, 2.085 ns fast (func_w); 4.649 ns slow in func_n, 4.725 ns in shift | flat-07 on engine-route-10 |
 | Utilization at floorplan | 52% at each level | partition 52.3%, top's own area 52.1% | reasm-06, engine-07 |
 | Channels between partitions | under 30 um | 24.96 um | targets check on engine-route-07 |
 
