@@ -93,10 +93,15 @@ export ECO_SETUP_MARGIN ?= 0.5
 export ECO_HOLD_MARGIN ?= 0.03
 export ECO_CAP_MARGIN ?= 30
 export ECO_SLEW_MARGIN ?= 20
+# A constant input of an SRAM or partition farther than this (um) from its tie cell gets its own.
+export TIE_MACRO_DISTANCE ?= 50
 # A second round repairs setup and hold on the ECO's routed database, whose extraction then times
 # every net that the round leaves as it is (eco2.tcl).
 export ECO2_SETUP_MARGIN ?= 0.05
 export ECO2_HOLD_MARGIN ?= 0.03
+# Its electrical repair holds every net to ECO2_MAX_SLEW (ns) and each limit to less ECO2_SLEW_MARGIN (%).
+export ECO2_MAX_SLEW ?= 1.0
+export ECO2_SLEW_MARGIN ?= 10
 # ECO = 0 takes the routed database as it is.
 ECO ?= 1
 ifeq ($(ECO),1)
@@ -106,7 +111,7 @@ export FINISH_INPUT = 9_route.odb
 endif
 
 $(BUILD)/eco.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE) constraints/$(LEVEL)/shift.sdc,REPAIR_DONT_USE ECO_SETUP_MARGIN SETUP_REPAIR_ARGS ECO_HOLD_MARGIN ECO_CAP_MARGIN ECO_SLEW_MARGIN SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN GRT_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+	$(call stamp,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/eco_clock.tcl) $(SCRIPTS)/trim_delay_chains.tcl $(SCRIPTS)/tie_macro_pins.tcl $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE) constraints/$(LEVEL)/shift.sdc,REPAIR_DONT_USE ECO_SETUP_MARGIN SETUP_REPAIR_ARGS ECO_HOLD_MARGIN ECO_CAP_MARGIN ECO_SLEW_MARGIN CLOCK_PAD_DELAY CLOCK_BALANCE_SKEW TIE_MACRO_DISTANCE SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN GRT_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
 # Two sessions: the functional repair, then the shift mode's hold repair and the routing.
 $(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(BUILD)/eco.stamp
@@ -117,7 +122,7 @@ $(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(BUILD)/eco.stamp
 	@test -f $@
 
 $(BUILD)/eco2.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/eco2.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE),REPAIR_DONT_USE SETUP_REPAIR_ARGS ECO2_SETUP_MARGIN ECO2_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN)
+	$(call stamp,$(SCRIPTS)/eco2.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE),REPAIR_DONT_USE SETUP_REPAIR_ARGS ECO2_SETUP_MARGIN ECO2_HOLD_MARGIN ECO2_MAX_SLEW ECO2_SLEW_MARGIN ECO_CAP_MARGIN FILL_CELLS ANTENNA_MARGIN)
 
 $(BUILD)/11_eco2.odb: $(BUILD)/10_eco.odb $(BUILD)/eco2.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports

@@ -123,7 +123,7 @@ proc hoist_mux_gates {fanout_limit near} {
         if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
         set upstream [[$inst findITerm A] getNet]
         if {$upstream eq "NULL"} break
-        set count [expr {[llength [loads $upstream]] + [llength $moving] - ($exclusive ? 1 : 0)}]
+        set count [expr {[llength [loads $upstream]] + min(2, [llength $moving]) - ($exclusive ? 1 : 0)}]
         if {$count > $fanout_limit} break
         set target $upstream
         incr hops
@@ -134,12 +134,31 @@ proc hoist_mux_gates {fanout_limit near} {
         puts "Clock root: $mux.u_gate$side stays on [$leaf getName]"
         continue
       }
-      foreach iterm $moving {
-        $iterm disconnect
-        $iterm connect $target
+      # The side's own cells hang behind one buffer beside the gate, so that no register takes
+      # its clock straight from a clock port or the rate mux's OR gate: on engine-route-10 the
+      # sign-off read 'drives 4 registers with no tree between' at both clock ports, and the
+      # test mux's first synchronizer stage on the OR gate's net saw a 159 ps clock slew at the
+      # typical corner against 150 ps.
+      set gate_pin [$gate findITerm CLK]
+      set side_cells [lmap iterm $moving { if {$iterm eq $gate_pin} continue; set iterm }]
+      $gate_pin disconnect
+      $gate_pin connect $target
+      if {[llength $side_cells]} {
+        set side_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::side_buffer_cell] \
+          [string map {. _} $mux]_side${side}_clkbuf]
+        set side_net [odb::dbNet_create $block [string map {. _} $mux]_side${side}_clk]
+        $side_net setSigType CLOCK
+        [$side_buffer findITerm A] connect $target
+        [$side_buffer findITerm X] connect $side_net
+        foreach iterm $side_cells {
+          $iterm disconnect
+          $iterm connect $side_net
+        }
+        $side_buffer setLocation [$box xMax] [$box yMin]
+        $side_buffer setPlacementStatus PLACED
       }
       drop_unloaded $leaf
-      puts "Clock root: $mux.u_gate$side and [expr {[llength $moving] - 1}] cells of its side moved $hops buffers up to [$target getName]"
+      puts "Clock root: $mux.u_gate$side moved $hops buffers up to [$target getName], [llength $side_cells] cells of its side behind a buffer of their own"
     }
   }
 }
@@ -215,6 +234,7 @@ proc buffer_far_clock_pins {limit} {
   puts "Far clock pins: $added buffers"
 }
 
+set side_buffer_cell sg13g2_buf_4
 drop_dummy_chains
 own_mux_inverters
 hoist_mux_gates 8 100000

@@ -100,6 +100,10 @@ export CLOCK_TRUNK_STEP = 700
 # A register or SRAM clock pin farther than this (um) from its clock buffer gets a buffer of its own.
 export FAR_CLOCK_PIN = 250
 export CLOCK_PAD_DELAY = 0.106
+# The ECO's routed clock balance (eco_clock.tcl) keeps every top register within this (ns) of each
+# end of the partitions' registers' span, against the core skew limit of 0.6 ns, so that the nets
+# that the balance adds, timed on estimates, and the later repairs have 0.1 ns between them.
+export CLOCK_BALANCE_SKEW = 0.5
 
 # GLOBAL ROUTE
 # The partition's adjustments left 1,179 gcells of overflow at the top, 817 of them on Metal5 and

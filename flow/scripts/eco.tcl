@@ -35,6 +35,15 @@ global_route -start_incremental
 # read at -0.389 ns (reasm-route-05).
 estimate_parasitics -placement
 read_corner_spef $spef
+if {[file exists flow/$::env(LEVEL)/eco_clock.tcl]} {
+  source flow/scripts/trim_delay_chains.tcl
+  source flow/$::env(LEVEL)/eco_clock.tcl
+}
+source flow/scripts/tie_macro_pins.tcl
+if {[tie_macro_pins $::env(TIE_MACRO_DISTANCE)]} {
+  estimate_parasitics -placement
+  read_corner_spef $spef
+}
 repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$::env(SETUP_REPAIR_ARGS)
 repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -45,6 +45,15 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 estimate_parasitics -placement
 read_corner_spef $spef
+# Slews first, on the extraction. The cells' own limit is 2.5 ns at the slow corner, and a net that
+# the first round left at 1.69 ns behind an sg13g2_xnor2_1 (0.132 pF) took 1.40 ns and missed setup
+# by 0.183 ns once routed again, where this round had read +0.148 ns (reasm-route-07): so slow an
+# edge moves with every change of its wire. This session holds every net to ECO2_MAX_SLEW, a
+# limit of the flow's own that the written constraints do not carry, and every SRAM input to its
+# own limit less ECO2_SLEW_MARGIN: the round before left a write enable at 0.600 ns against
+# 0.595 ns (reasm-route-07) and a packet-buffer data input at 0.663 ns (engine-route-10).
+set_max_transition $::env(ECO2_MAX_SLEW) [current_design]
+repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO2_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO2_SETUP_MARGIN) -repair_tns 100 {*}$::env(SETUP_REPAIR_ARGS)
 repair_timing -hold -setup_margin $::env(ECO2_SETUP_MARGIN) -hold_margin $::env(ECO2_HOLD_MARGIN)
 # Cells that were placed before the round stay where they are, except those that the repair
