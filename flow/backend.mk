@@ -95,6 +95,8 @@ export ECO_CAP_MARGIN ?= 30
 export ECO_SLEW_MARGIN ?= 20
 # A constant input of an SRAM or partition farther than this (um) from its tie cell gets its own.
 export TIE_MACRO_DISTANCE ?= 50
+# An SRAM input farther than this (um) from its driver gets a buffer beside the pin.
+export MACRO_INPUT_DISTANCE ?= 400
 # A second round repairs setup and hold on the ECO's routed database, whose extraction then times
 # every net that the round leaves as it is (eco2.tcl).
 export ECO2_SETUP_MARGIN ?= 0.05
@@ -102,16 +104,22 @@ export ECO2_HOLD_MARGIN ?= 0.03
 # Its electrical repair holds every net to ECO2_MAX_SLEW (ns) and each limit to less ECO2_SLEW_MARGIN (%).
 export ECO2_MAX_SLEW ?= 1.0
 export ECO2_SLEW_MARGIN ?= 10
+# ECO_THIRD_ROUND = 1 runs the second round's script once more on its database (12_eco3.odb).
+ECO_THIRD_ROUND ?= 0
 # ECO = 0 takes the routed database as it is.
 ECO ?= 1
 ifeq ($(ECO),1)
+ifeq ($(ECO_THIRD_ROUND),1)
+export FINISH_INPUT = 12_eco3.odb
+else
 export FINISH_INPUT = 11_eco2.odb
+endif
 else
 export FINISH_INPUT = 9_route.odb
 endif
 
 $(BUILD)/eco.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/eco_clock.tcl) $(SCRIPTS)/trim_delay_chains.tcl $(SCRIPTS)/tie_macro_pins.tcl $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE) constraints/$(LEVEL)/shift.sdc,REPAIR_DONT_USE ECO_SETUP_MARGIN SETUP_REPAIR_ARGS ECO_HOLD_MARGIN ECO_CAP_MARGIN ECO_SLEW_MARGIN CLOCK_PAD_DELAY CLOCK_BALANCE_SKEW TIE_MACRO_DISTANCE SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN GRT_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+	$(call stamp,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/eco_clock.tcl) $(SCRIPTS)/trim_delay_chains.tcl $(SCRIPTS)/macro_pins.tcl $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE) constraints/$(LEVEL)/shift.sdc,REPAIR_DONT_USE ECO_SETUP_MARGIN SETUP_REPAIR_ARGS ECO_HOLD_MARGIN ECO_CAP_MARGIN ECO_SLEW_MARGIN CLOCK_PAD_DELAY CLOCK_BALANCE_SKEW TIE_MACRO_DISTANCE MACRO_INPUT_DISTANCE SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN GRT_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
 # Two sessions: the functional repair, then the shift mode's hold repair and the routing.
 $(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(BUILD)/eco.stamp
@@ -128,6 +136,12 @@ $(BUILD)/11_eco2.odb: $(BUILD)/10_eco.odb $(BUILD)/eco2.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	rm -f $@
 	$(OPENROAD) $(SCRIPTS)/eco2.tcl 2>&1 | tee $(BUILD)/logs/11_eco2.log
+	@test -f $@
+
+$(BUILD)/12_eco3.odb: $(BUILD)/11_eco2.odb $(BUILD)/eco2.stamp
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	rm -f $@
+	ECO_ROUND=3 $(OPENROAD) $(SCRIPTS)/eco2.tcl 2>&1 | tee $(BUILD)/logs/12_eco3.log
 	@test -f $@
 
 # The routed partition's abstract, under a name of its own so that it can stand beside the placed

@@ -61,3 +61,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # 20% (reasm-route-06). Their drivers are sg13g2_buf_2 cells 330 um from the pins. The partition's
 # ECO repairs slew with a margin of 40%.
 export ECO_SLEW_MARGIN = 40
+# The second round's own repairs (165 slew buffers, 3 resized cells) moved the partition's worst
+# path from +0.010 ns on its figures to -0.356 ns routed (reasm-route-08): the partition runs the
+# round once more on that routed database.
+export ECO_THIRD_ROUND = 1

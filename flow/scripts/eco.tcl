@@ -39,8 +39,10 @@ if {[file exists flow/$::env(LEVEL)/eco_clock.tcl]} {
   source flow/scripts/trim_delay_chains.tcl
   source flow/$::env(LEVEL)/eco_clock.tcl
 }
-source flow/scripts/tie_macro_pins.tcl
-if {[tie_macro_pins $::env(TIE_MACRO_DISTANCE)]} {
+source flow/scripts/macro_pins.tcl
+set macro_cells [tie_macro_pins $::env(TIE_MACRO_DISTANCE)]
+incr macro_cells [buffer_far_macro_inputs $::env(MACRO_INPUT_DISTANCE) sg13g2_buf_4]
+if {$macro_cells} {
   estimate_parasitics -placement
   read_corner_spef $spef
 }

@@ -7,15 +7,21 @@
 # (+0.130 ns). The routed layout read -0.056 ns (engine-route-08). Here every net that the round
 # does not change keeps its extraction, so the repairs see what sign-off sees, and they keep a
 # small margin (ECO2_SETUP_MARGIN, ECO2_HOLD_MARGIN).
+#
+# ECO_ROUND = 3 runs the same round once more on the second round's database (12_eco3.odb): the
+# second round's own repairs are timed on estimates until they are routed, and on the partition
+# they moved its worst path by 0.37 ns (reasm-route-08).
 set ::clock_tree_built 1
-set input $::env(BUILD)/10_eco.odb
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 2}]
+set input $::env(BUILD)/[dict get {2 10_eco.odb 3 11_eco2.odb} $round]
+set output $::env(BUILD)/[dict get {2 11_eco2.odb 3 12_eco3.odb} $round]
 source flow/scripts/load.tcl
 source flow/scripts/via_resistance.tcl
 source flow/scripts/clock_report.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
-set spef $::env(BUILD)/eco2.spef
+set spef $::env(BUILD)/eco$round.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_corner_spef $spef
@@ -90,11 +96,11 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO round 2: $changed nets changed"
-global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/eco2_congestion.rpt
+puts "ECO round $round: $changed nets changed"
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/eco${round}_congestion.rpt
 
 # DETAILED ROUTE, ANTENNAS AND FILL
-set violations $::env(BUILD)/reports/eco2_drc.rpt
+set violations $::env(BUILD)/reports/eco${round}_drc.rpt
 detailed_route -output_drc $violations -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
@@ -102,11 +108,11 @@ while {[check_antennas] && $rounds < 3} {
   detailed_route -output_drc $violations -verbose 1
   incr rounds
 }
-check_antennas -report_file $::env(BUILD)/reports/eco2_antennas.txt
+check_antennas -report_file $::env(BUILD)/reports/eco${round}_antennas.txt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 if {![design_is_routed]} {
   error "unrouted nets remain after the ECO's second round"
 }
-write_db $::env(BUILD)/11_eco2.odb
+write_db $output

@@ -1,0 +1,102 @@
+# TIE CELLS AT MACRO PINS
+# Synthesis shares one tie cell among many constant inputs, and placement leaves it among the
+# logic. On the routed partition an sg13g2_tiehi 425 um away drove an SRAM's byte mask input
+# u_context.u_table1.u_macro/A_BM[3] at a 0.622 ns slew against the SRAM's 0.595 ns limit at the
+# slow corner (reasm-route-07). Each constant input of an SRAM or partition that lies farther than
+# the limit (um) from its tie cell gets a tie cell of the same kind of its own beside the pin.
+proc tie_macro_pins {limit} {
+  set block [ord::get_db_block]
+  set limit [expr {int($limit * 1000)}]
+  set added 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^sg13g2_tie(hi|lo)$} [$master getName] -> kind]} continue
+    set output [lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    set origin [$inst getBBox]
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm eq $output || ![[[$iterm getInst] getMaster] isBlock]} continue
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {abs($x - [$origin xMin]) + abs($y - [$origin yMin]) <= $limit} continue
+      set tie [odb::dbInst_create $block $master tie_macro_$added]
+      set net [odb::dbNet_create $block tie_macro_net_$added]
+      $iterm disconnect
+      $iterm connect $net
+      [$tie findITerm [[$output getMTerm] getName]] connect $net
+      # The cell stands just outside the macro, under the pin; the legalization finds its row.
+      set macro [[$iterm getInst] getBBox]
+      if {$y <= [$macro yMin]} {
+        set y [expr {[$macro yMin] - 2000}]
+      } elseif {$y >= [$macro yMax]} {
+        set y [expr {[$macro yMax] + 500}]
+      } elseif {$x <= [$macro xMin]} {
+        set x [expr {[$macro xMin] - 3000}]
+      } else {
+        set x [expr {[$macro xMax] + 500}]
+      }
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      incr added
+    }
+  }
+  puts "Tie cells at macro pins: $added added"
+  return $added
+}
+
+# FAR SRAM INPUTS
+# An SRAM input pin's own slew limit is 0.595 ns at the slow corner, and a long wire from a
+# distant driver alone can break it: u_buffer.g_bank[1].u_bank.u_macro/A_WEN, 628 um from its
+# sg13g2_buf_8, read 0.600 ns (reasm-route-07) and 0.6085 ns after the second round's electrical
+# repair (reasm-route-08), and u_store.u_pktbuf.g_bank[2].u_bank.u_macro/A_DIN[11] 0.663 ns at the
+# top (engine-route-10). Each SRAM input farther than the limit (um) from its driver gets a
+# buffer of its own beside the pin, so that the long wire ends on a cell input, whose limit is
+# 2.5 ns.
+proc buffer_far_macro_inputs {limit master_name} {
+  set block [ord::get_db_block]
+  set limit [expr {int($limit * 1000)}]
+  set master [[ord::get_db] findMaster $master_name]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} continue
+      if {[[$iterm getMTerm] getName] eq "A_CLK"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set driver_inst [$driver getInst]
+      if {[regexp {^sg13g2_tie} [[$driver_inst getMaster] getName]]} continue
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set origin [$driver_inst getBBox]
+      if {abs($x - [$origin xMin]) + abs($y - [$origin yMin]) <= $limit} continue
+      set buffer [odb::dbInst_create $block $master macro_inbuf_$added]
+      set near [odb::dbNet_create $block macro_innet_$added]
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $near
+      $iterm connect $near
+      if {$y <= [$macro yMin]} {
+        set y [expr {[$macro yMin] - 2000}]
+      } elseif {$y >= [$macro yMax]} {
+        set y [expr {[$macro yMax] + 500}]
+      } elseif {$x <= [$macro xMin]} {
+        set x [expr {[$macro xMin] - 5000}]
+      } else {
+        set x [expr {[$macro xMax] + 500}]
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts [format "Far SRAM input: %s/%s %.0f um from %s" [$inst getName] [[$iterm getMTerm] getName] \
+        [expr {(abs($x - [$origin xMin]) + abs($y - [$origin yMin])) / 1000.0}] [$driver_inst getName]]
+      incr added
+    }
+  }
+  puts "Far SRAM inputs: $added buffers"
+  return $added
+}
