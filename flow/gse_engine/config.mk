@@ -105,6 +105,11 @@ export CLOCK_PAD_DELAY = 0.106
 # that the balance adds, timed on estimates, and the later repairs have 0.1 ns between them.
 export CLOCK_BALANCE_SKEW = 0.5
 
+# The ECO's second round holds the top's nets to 1.5 ns of slew, not 1.0: at 1.0 it found 1,033
+# slew violations on the top's long nets and inserted 927 buffers (engine-route-11's first try),
+# whose nets it times on estimates, and the top has no third round to time them routed.
+export ECO2_MAX_SLEW = 1.5
+
 # GLOBAL ROUTE
 # The partition's adjustments left 1,179 gcells of overflow at the top, 817 of them on Metal5 and
 # 300 on Metal3, with TopMetal1 at 3.7% of its room. The top keeps less room for the detailed

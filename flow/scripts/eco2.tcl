@@ -71,7 +71,10 @@ foreach entry $placed {
     $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement
+# The slew repair's wire buffers can stand over an SRAM or a partition, and four of them found no
+# row within the legalizer's default reach (DPL-0036, engine-route-11's first try): they may move
+# up to 1 mm.
+detailed_placement -max_displacement {1000 1000}
 foreach entry $placed {
   set inst [$block findInst [lindex $entry 0]]
   if {$inst ne "NULL"} {
