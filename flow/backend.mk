@@ -119,7 +119,7 @@ export FINISH_INPUT = 9_route.odb
 endif
 
 $(BUILD)/eco.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/eco_clock.tcl) $(SCRIPTS)/trim_delay_chains.tcl $(SCRIPTS)/macro_pins.tcl $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE) constraints/$(LEVEL)/shift.sdc,REPAIR_DONT_USE ECO_SETUP_MARGIN SETUP_REPAIR_ARGS ECO_HOLD_MARGIN ECO_CAP_MARGIN ECO_SLEW_MARGIN CLOCK_PAD_DELAY CLOCK_BALANCE_SKEW TIE_MACRO_DISTANCE MACRO_INPUT_DISTANCE SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN GRT_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+	$(call stamp,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/eco_clock.tcl) $(SCRIPTS)/trim_delay_chains.tcl $(SCRIPTS)/macro_pins.tcl $(SCRIPTS)/hold_cells.tcl $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE) constraints/$(LEVEL)/shift.sdc,REPAIR_DONT_USE ECO_SETUP_MARGIN SETUP_REPAIR_ARGS ECO_HOLD_MARGIN ECO_CAP_MARGIN ECO_SLEW_MARGIN CLOCK_PAD_DELAY CLOCK_BALANCE_SKEW TIE_MACRO_DISTANCE MACRO_INPUT_DISTANCE SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN GRT_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
 # Two sessions: the functional repair, then the shift mode's hold repair and the routing.
 $(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(BUILD)/eco.stamp
