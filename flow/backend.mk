@@ -97,6 +97,8 @@ export ECO_SLEW_MARGIN ?= 20
 export TIE_MACRO_DISTANCE ?= 50
 # An SRAM input farther than this (um) from its driver gets a buffer beside the pin.
 export MACRO_INPUT_DISTANCE ?= 400
+# ... or whose slew exceeds this (ns; the SRAM inputs' limit is 0.595 ns at the slow corner).
+export MACRO_INPUT_SLEW ?= 0.45
 # A second round repairs setup and hold on the ECO's routed database, whose extraction then times
 # every net that the round leaves as it is (eco2.tcl).
 export ECO2_SETUP_MARGIN ?= 0.05
@@ -119,7 +121,7 @@ export FINISH_INPUT = 9_route.odb
 endif
 
 $(BUILD)/eco.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/eco_clock.tcl) $(SCRIPTS)/trim_delay_chains.tcl $(SCRIPTS)/macro_pins.tcl $(SCRIPTS)/hold_cells.tcl $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE) constraints/$(LEVEL)/shift.sdc,REPAIR_DONT_USE ECO_SETUP_MARGIN SETUP_REPAIR_ARGS ECO_HOLD_MARGIN ECO_CAP_MARGIN ECO_SLEW_MARGIN CLOCK_PAD_DELAY CLOCK_BALANCE_SKEW TIE_MACRO_DISTANCE MACRO_INPUT_DISTANCE SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN GRT_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+	$(call stamp,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/eco_clock.tcl) $(SCRIPTS)/trim_delay_chains.tcl $(SCRIPTS)/macro_pins.tcl $(SCRIPTS)/hold_cells.tcl $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE) constraints/$(LEVEL)/shift.sdc,REPAIR_DONT_USE ECO_SETUP_MARGIN SETUP_REPAIR_ARGS ECO_HOLD_MARGIN ECO_CAP_MARGIN ECO_SLEW_MARGIN CLOCK_PAD_DELAY CLOCK_BALANCE_SKEW TIE_MACRO_DISTANCE MACRO_INPUT_DISTANCE MACRO_INPUT_SLEW SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN GRT_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
 # Two sessions: the functional repair, then the shift mode's hold repair and the routing.
 $(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(BUILD)/eco.stamp
@@ -130,7 +132,7 @@ $(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(BUILD)/eco.stamp
 	@test -f $@
 
 $(BUILD)/eco2.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/eco2.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE),REPAIR_DONT_USE SETUP_REPAIR_ARGS ECO2_SETUP_MARGIN ECO2_HOLD_MARGIN ECO2_MAX_SLEW ECO2_SLEW_MARGIN ECO_CAP_MARGIN FILL_CELLS ANTENNA_MARGIN)
+	$(call stamp,$(SCRIPTS)/eco2.tcl $(SCRIPTS)/macro_pins.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE),REPAIR_DONT_USE SETUP_REPAIR_ARGS ECO2_SETUP_MARGIN ECO2_HOLD_MARGIN MACRO_INPUT_DISTANCE MACRO_INPUT_SLEW ECO2_MAX_SLEW ECO2_SLEW_MARGIN ECO_CAP_MARGIN FILL_CELLS ANTENNA_MARGIN)
 
 $(BUILD)/11_eco2.odb: $(BUILD)/10_eco.odb $(BUILD)/eco2.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports

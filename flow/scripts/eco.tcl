@@ -41,7 +41,7 @@ if {[file exists flow/$::env(LEVEL)/eco_clock.tcl]} {
 }
 source flow/scripts/macro_pins.tcl
 set macro_cells [tie_macro_pins $::env(TIE_MACRO_DISTANCE)]
-incr macro_cells [buffer_far_macro_inputs $::env(MACRO_INPUT_DISTANCE) sg13g2_buf_4]
+incr macro_cells [buffer_far_macro_inputs $::env(MACRO_INPUT_DISTANCE) sg13g2_buf_4 $::env(MACRO_INPUT_SLEW)]
 if {$macro_cells} {
   estimate_parasitics -placement
   read_corner_spef $spef

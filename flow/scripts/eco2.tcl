@@ -57,7 +57,15 @@ read_corner_spef $spef
 # edge moves with every change of its wire. This session holds every net to ECO2_MAX_SLEW, a
 # limit of the flow's own that the written constraints do not carry, and every SRAM input to its
 # own limit less ECO2_SLEW_MARGIN: the round before left a write enable at 0.600 ns against
-# 0.595 ns (reasm-route-07) and a packet-buffer data input at 0.663 ns (engine-route-10).
+# 0.595 ns (reasm-route-07) and a packet-buffer data input at 0.663 ns (engine-route-10). An SRAM
+# input whose slew the round before left over MACRO_INPUT_SLEW gets a buffer beside the pin first,
+# as in the first round (macro_pins.tcl): reasm-route-09's write enable read 0.608 ns at sign-off,
+# below the first round's distance and slew tests there.
+source flow/scripts/macro_pins.tcl
+if {[buffer_far_macro_inputs $::env(MACRO_INPUT_DISTANCE) sg13g2_buf_4 $::env(MACRO_INPUT_SLEW)]} {
+  estimate_parasitics -placement
+  read_corner_spef $spef
+}
 set_max_transition $::env(ECO2_MAX_SLEW) [current_design]
 repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO2_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO2_SETUP_MARGIN) -repair_tns 100 {*}$::env(SETUP_REPAIR_ARGS)

@@ -50,10 +50,12 @@ proc tie_macro_pins {limit} {
 # distant driver alone can break it: u_buffer.g_bank[1].u_bank.u_macro/A_WEN, 628 um from its
 # sg13g2_buf_8, read 0.600 ns (reasm-route-07) and 0.6085 ns after the second round's electrical
 # repair (reasm-route-08), and u_store.u_pktbuf.g_bank[2].u_bank.u_macro/A_DIN[11] 0.663 ns at the
-# top (engine-route-10). Each SRAM input farther than the limit (um) from its driver gets a
-# buffer of its own beside the pin, so that the long wire ends on a cell input, whose limit is
-# 2.5 ns.
-proc buffer_far_macro_inputs {limit master_name} {
+# top (engine-route-10). Each SRAM input farther than the limit (um) from its driver, or whose
+# slew on the routed extraction exceeds slew_limit (ns), gets a buffer of its own beside the pin,
+# so that the long wire ends on a cell input, whose limit is 2.5 ns. The slew test caught what
+# the distance missed: on reasm-route-09 the same write enable sat under 400 um from an
+# sg13g2_buf_2 and read 0.608 ns at sign-off.
+proc buffer_far_macro_inputs {limit master_name slew_limit} {
   set block [ord::get_db_block]
   set limit [expr {int($limit * 1000)}]
   set master [[ord::get_db] findMaster $master_name]
@@ -74,7 +76,12 @@ proc buffer_far_macro_inputs {limit master_name} {
       set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
       set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
       set origin [$driver_inst getBBox]
-      if {abs($x - [$origin xMin]) + abs($y - [$origin yMin]) <= $limit} continue
+      set sta_pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$sta_pin eq ""} {
+        error "no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      set slew [get_property $sta_pin slew_max]
+      if {abs($x - [$origin xMin]) + abs($y - [$origin yMin]) <= $limit && $slew <= $slew_limit} continue
       set buffer [odb::dbInst_create $block $master macro_inbuf_$added]
       set near [odb::dbNet_create $block macro_innet_$added]
       $iterm disconnect
@@ -92,8 +99,8 @@ proc buffer_far_macro_inputs {limit master_name} {
       }
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      puts [format "Far SRAM input: %s/%s %.0f um from %s" [$inst getName] [[$iterm getMTerm] getName] \
-        [expr {(abs($x - [$origin xMin]) + abs($y - [$origin yMin])) / 1000.0}] [$driver_inst getName]]
+      puts [format "Far SRAM input: %s/%s %.0f um from %s, slew %.3f ns" [$inst getName] [[$iterm getMTerm] getName] \
+        [expr {(abs($x - [$origin xMin]) + abs($y - [$origin yMin])) / 1000.0}] [$driver_inst getName] $slew]
       incr added
     }
   }
