@@ -8,16 +8,16 @@ gse_engine,setup_slack_ns,-0.275016
 gse_engine,timed_endpoints,95349
 gse_reasm,bench_throughput_n_mbps,6396.2
 gse_reasm,bench_throughput_w_mbps,12367.4
-gse_reasm,cell_area_um2,1.04298e+06
+gse_reasm,cell_area_um2,1.05523e+06
 gse_reasm,core_area_um2,2.25439e+06
 gse_reasm,die_area_um2,2.32e+06
 gse_reasm,excepted_endpoints,18010
 gse_reasm,exceptions,27
-gse_reasm,hold_slack_ns,0.064183
+gse_reasm,hold_slack_ns,0.069289
 gse_reasm,max_delays_ns,84.999
 gse_reasm,period_ns,8.333
-gse_reasm,power_mw,43.0794
-gse_reasm,setup_slack_ns,-0.183469
+gse_reasm,power_mw,43.1084
+gse_reasm,setup_slack_ns,0.093218
 gse_reasm,synth_cells,47074
 gse_reasm,timed_endpoints,78330
-gse_reasm,wire_length_um,3.84417e+06
+gse_reasm,wire_length_um,3.57953e+06

@@ -1,0 +1,74 @@
+engine-route-11: mux side buffers, routed clock balance and SRAM pin cells on reasm-route-07
+==========================================================================================
+
+engine-route-10's build tree, copied, with the partition of reasm-route-07 and its views, and
+the top rebuilt from the tree stage (7 threads a stage): the tree, global route and detailed
+route with the scripts of 3e81e23, the ECO's first round with those of 795fb08 (routed clock
+balance, tie cells beside SRAM constant inputs, a buffer beside each SRAM input more than 400 um
+from its driver), the second round with those of eb26739. Two starts stopped on the way: the
+first round's first start on a variable that the copied tree's make did not export, and the
+second round's first start in its legalization (DPL-0036): at a slew limit of 1.0 ns it had found
+1,033 slew violations on the top's long nets and inserted 927 buffers, four of which found no row
+within reach over the macros. eb26739 holds the top to 1.5 ns there and gives the legalizer 1 mm.
+
+Flow figures
+------------
+
+* Tree, estimated from placement: each mux gate's side cells (5 or 6) behind an
+  ``sg13g2_buf_4``; the ports now drive two loads (the gate and that buffer) and the rate mux's
+  OR gate three. Partition pins at 2.025 to 2.048 ns (2.149 to 2.172 ns on engine-route-10, with
+  the OR gate less loaded); the partitions' registers, from the views, at 4.252 ns; 1,010
+  padding buffers.
+* Global route: setup -0.308 ns (TNS -0.351 ns), hold -0.112 ns slow and -0.120 ns fast.
+* ECO, first round, on the routed extraction: setup -0.21 ns, hold -0.07 ns. Clock balance:
+  partition pins at 1.866 to 2.056 ns, 3 padding buffers at u_reasm0 and u_reasm3; the
+  partitions' registers then at 4.020 to 4.608 ns, the window for the top's registers 4.108 to
+  4.520 ns; 19 buffers in the top's tree took its registers before the window from 5,444 to
+  618 and their mean from 4.071 to 4.245 ns (placement estimates for the new nets). 108 tie
+  cells and 60 SRAM input buffers; 42 buffers in 105 nets for slew, fanout and capacitance;
+  setup repair to +0.010 ns on its figures (120 endpoints, 74 cells resized); 913 hold buffers
+  (970 endpoints, most of them behind the delayed branches). The shift pass left
+  ``u_apb_regs.u_field_req_sync.stage1_q`` at -0.029 ns on its figures.
+* ECO, second round: setup -0.691 ns at ``u_reencap.mod_tdata[24]`` behind the input
+  ``mod_tready``, hold +0.02 ns; 118 slew buffers in 153 nets (180 violations at 1.5 ns);
+  setup repair stopped at -0.108 ns (``_77679_/D``); 2 hold buffers; 287 nets changed, routed
+  again.
+
+The second round's detailed route then reached no violations in its twelfth pass, found 19
+antenna violations, and in the reroute after the first antenna repair one worker of its third
+pass held a single thread at 80% of the pass from 22:23 on; the run was still there when this
+record was written (over 40 minutes), with no 11_eco2.odb. No finish, views or ``signoff run``
+followed, so this top has no sign-off figures.
+
+Clock balance, routed
+---------------------
+
+The first round's routed database, timed on the second round's extraction of it (the flow's
+view: the partitions as their timing views, slow corner, func_w):
+
+======================================  ===========================  ===========================
+                                        engine-route-10 (flat check)  engine-route-11 (flow view)
+======================================  ===========================  ===========================
+partition clock pins                    spread 0.13 ns               2.028 to 2.086 ns
+top registers, least to most            3.743 to 4.591 ns            under 4.0 ns for 1 register,
+                                                                     to 4.508 ns
+top registers before 4.1 ns             about 1,900 (before 4.05)    119
+top registers' mean                     4.201 ns                     4.263 ns
+======================================  ===========================  ===========================
+
+With the views' clock tree paths (1.987 to 2.447 ns), the partitions' registers would stand at
+about 4.015 to 4.533 ns, and the core skew over both levels at the slow corner at about
+0.55 ns; this is the flow's estimate, and the flat clock tree check did not run on it.
+
+Port path behind mod_tready
+---------------------------
+
+The second round's -0.691 ns path: the input arrives half a period after the reference register
+(``u_store.u_router_if.record_handle_q[14]``, 4.579 ns, the top's mean after the balance), passes
+``hold33595`` (sg13g2_dlygate4sd3_1, 0.806 ns at the slow corner), an ``sg13g2_buf_2`` and an
+``sg13g2_nor2_2`` driving 0.107 pF at 0.70 ns of slew, and a tree of five ``sg13g2_buf_2`` to
+the ``mod_tdata`` registers, whose clock comes 0.44 ns before the reference. Hold through the
+port had +0.601 ns at the fast corner with the delay cell's 0.289 ns in it. On that database
+2127167's step removed 5 of 4,052 delay cells whose outputs had less than 0.5 ns of setup slack:
+setup went from -0.691 to -0.15 ns, hold stayed at +0.02 ns. It is in the first round from
+2127167 on and has not run in a whole build.

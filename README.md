@@ -37,17 +37,25 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
   extraction rules' at the slow corner, 0.88 at the fast), and on the partition's routed layout
   its timing then equals sign-off's (eco-trial-01). The ECO stage repairs the functional mode,
   then the shift mode's hold, and routes every net again within its global route; a second round
-  repairs setup and hold once more on that routed layout's own extraction and routes again
-  (eco-trial-02). At the top the clock muxes' gates take their clock without the tree's buffers
-  ahead of them (`flow/gse_engine/clock_root.tcl`), and in the partition the entry gate sits on
+  repairs slew (every net to 1.0 ns at the partition, 1.5 ns at the top, each library limit less
+  10%), setup and hold once more on that routed layout's own extraction and routes again
+  (eco-trial-02), and the partition runs that round a third time. In the first round the top's
+  clock tree is balanced once more on the routed extraction (`flow/gse_engine/eco_clock.tcl`),
+  SRAM constant inputs get tie cells beside their pins, SRAM inputs that are far from their
+  driver or slow get a buffer beside the pin, and delay cells on paths with less than 0.5 ns of
+  setup slack go before the hold repair puts back what hold needs. At the top the clock muxes'
+  gates take their clock without the tree's buffers ahead of them and their own flops hang
+  behind one buffer (`flow/gse_engine/clock_root.tcl`); in the partition the entry gate sits on
   the `core_clk` pin's net.
-- **Partition** (reasm-route-07, the placement of reasm-route-06 rebuilt from the tree stage at
-  1ff22ed, one whole `signoff run`): 25 sign-off checks pass, among them LVS, DRC, antenna,
-  equivalence, crossings, the bench on the final netlist, power (43.08 mW), IR drop and clocks.
-  Setup misses by 0.183 ns on 3 endpoints at the slow corner (the context stage's CRC path), and
-  an SRAM mask input driven by a distant tie cell and a write enable exceed their slew limits.
-  reasm-route-06 (414970b, built by `make -j2 signoff` from a clean checkout) had missed setup by
-  0.0786 ns on another path.
+- **Partition** (reasm-route-09, the tree and routing of reasm-route-07 rebuilt from the ECO
+  stage at 795fb08, one whole `signoff run`): setup and hold meet in every mode and corner
+  (+0.0932 ns and +0.0693 ns), the first routed partition to meet setup; 25 checks pass, among
+  them LVS, DRC, antenna, equivalence, crossings, the bench on the final netlist, gate-level
+  simulation, power (43.11 mW), IR drop and clocks. One SRAM write enable exceeds its slew
+  limit (0.608 ns against 0.595 ns), and the slack check fails only on the pending row of the
+  earlier setup miss. reasm-route-07 (the partition under the top of engine-route-10 and -11)
+  missed setup by 0.183 ns; reasm-route-08 tried the second round's slew repair alone and
+  missed by 0.356 ns.
 - **Top** (engine-route-10, the synthesis and placement of engine-route-07 rebuilt from the tree
   stage at 1ff22ed on reasm-route-07, two partial `signoff run`s): equivalence, parasitics,
   corners, exceptions, constraints and SDC pass; hold meets in every mode and corner (+0.070 ns);
@@ -57,6 +65,11 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
   benches and crossings did not run on it. The last whole top run, engine-route-07 (5d5ff2e, from
   a clean checkout), passed 22 checks, among them LVS, DRC, antenna, crossings, the bench on the
   final netlist, the RTL comparison, power (259.5 mW) and IR drop (VDD 0.177%, VSS 0.124%).
+  engine-route-11 rebuilt this top from the tree stage with the mux side buffers, the routed
+  clock balance and the SRAM pin cells; on the flow's own figures its balance brought the top's
+  registers to 4.0 to 4.51 ns beside the partitions' estimated 4.02 to 4.53 ns at the slow
+  corner, and its second ECO round was still routing when this status was written, so it has no
+  sign-off figures (`runs/engine-route-11.rst`).
 - **Own checks.** The flat clock tree on engine-route-10 meets the insertion limit (4.649 ns
   against 5.1 ns at the slow corner) and misses core skew (0.906 ns slow, 0.634 ns typical,
   0.466 ns fast, against 0.6 ns). On engine-route-07: targets pass; the four-state check and the
@@ -73,8 +86,8 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
 | Header to context decision | 6 core cycles | 5 cycles, RTL assertion on every lookup | bench, d33ef65 |
 | CRC-32 update of a 64-bit word | 1 cycle | one-cycle unit, RTL assertion against a byte-serial reference | bench, d33ef65 |
 | Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.3% | signoff coverage on 2f30508 (top) and in the partition's run of engine-route-07's tree |
-| Setup, slow corner with OCV, all modes | 0 ns | partition -0.183 ns, 3 endpoints (reasm-route-07); top -0.275 ns, 50 endpoints behind `mod_tready` (engine-route-10); the top met at +0.060 ns on engine-route-07 | `signoff run` of reasm-route-07 and engine-route-10 at 1ff22ed, of engine-route-07 at 5d5ff2e |
-| Hold, all corners and modes | 0 ns | partition met (+0.064 ns, reasm-route-07); top met (+0.070 ns, engine-route-10); flat over both levels -0.150 ns in shift at the fast corner inside the partitions (engine-route-07) | reasm-route-07, engine-route-10, flat-04 on engine-route-07 |
+| Setup, slow corner with OCV, all modes | 0 ns | partition met, +0.093 ns (reasm-route-09; -0.183 ns on reasm-route-07, under the top); top -0.275 ns, 50 endpoints behind `mod_tready` (engine-route-10); the top met at +0.060 ns on engine-route-07 | `signoff run` of reasm-route-09 at 795fb08, of reasm-route-07 and engine-route-10 at 1ff22ed, of engine-route-07 at 5d5ff2e |
+| Hold, all corners and modes | 0 ns | partition met (+0.069 ns, reasm-route-09; +0.064 ns on reasm-route-07); top met (+0.070 ns, engine-route-10); flat over both levels -0.150 ns in shift at the fast corner inside the partitions (engine-route-07) | reasm-route-09, reasm-route-07, engine-route-10, flat-04 on engine-route-07 |
 | Static IR drop per rail | 1.5% a level | partition 0.041% (reasm-route-07); top 0.177% (VDD), 0.124% (VSS) (engine-route-07; not run on engine-route-10) | `signoff run` of reasm-route-07 and engine-route-07 |
 | Idle standard-cell power | at most 15% of workload | 8.8% on the final netlists with parasitics (24.91 of 282.98 mW) | idle-power-03 on engine-route-07 |
 | Core skew | 0.6 ns | 0.906 ns slow, 0.634 ns typical, 0.466 ns fast, flat over both levels, the same in func_w, func_n and shift at the slow corner | flat-07 on engine-route-10 |
