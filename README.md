@@ -55,7 +55,9 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
   limit (0.608 ns against 0.595 ns), and the slack check fails only on the pending row of the
   earlier setup miss. reasm-route-07 (the partition under the top of engine-route-10 and -11)
   missed setup by 0.183 ns; reasm-route-08 tried the second round's slew repair alone and
-  missed by 0.356 ns.
+  missed by 0.356 ns. reasm-route-10 (ECO rebuilt at ba8515c, SRAM input buffers on slew) meets
+  slack (+0.093 ns, +0.057 ns), every slew, capacitance and fanout item and clocks in a partial
+  `signoff run`; its whole run had not finished at this status.
 - **Top** (engine-route-10, the synthesis and placement of engine-route-07 rebuilt from the tree
   stage at 1ff22ed on reasm-route-07, two partial `signoff run`s): equivalence, parasitics,
   corners, exceptions, constraints and SDC pass; hold meets in every mode and corner (+0.070 ns);
