@@ -44,6 +44,7 @@ engine-route-10  gse_engine  1ff22ed  routed, ECO 2, GDS  -0.275    -6.637    +0
 reasm-route-08   gse_reasm   3e81e23  routed, ECO 2, GDS  -0.356    -0.356    +0.036     0         not run     not read
 reasm-route-09   gse_reasm   795fb08  routed, ECO 3, GDS  +0.093    0.000     +0.069     0         0           1,055,230
 reasm-route-10   gse_reasm   ba8515c  routed, ECO 3, GDS  +0.093    0.000     +0.057     0         not run     not read
+engine-route-11  gse_engine  eb26739  routed, ECO 2, GDS  -0.247    -0.442    +0.044     0         not run     not read
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -96,6 +97,9 @@ reasm-route-08 and -09 rebuilt reasm-route-07's partition from the ECO stage, wi
 judged by a whole ``signoff run`` (``reasm-route-09.rst``); the top was not built on either.
 reasm-route-10 rebuilt it again from the ECO stage at ba8515c; its figures are from a partial
 sign-off run (``reasm-route-10.rst``).
+engine-route-11 rebuilt the top of engine-route-10 from the tree stage on reasm-route-07, with
+the scripts of 3e81e23 to eb26739 by stage; its figures are from a partial sign-off run
+(``engine-route-11.rst``).
 ``engine-tree-01.rst`` records the trials of the top's clock tree, which stopped after the tree.
 
 ``floorplan-check.rst`` records the floorplan check and the CI placement run failing on bad

@@ -34,11 +34,39 @@ Flow figures
   setup repair stopped at -0.108 ns (``_77679_/D``); 2 hold buffers; 287 nets changed, routed
   again.
 
-The second round's detailed route then reached no violations in its twelfth pass, found 19
-antenna violations, and in the reroute after the first antenna repair one worker of its third
-pass held a single thread at 80% of the pass from 22:23 on; the run was still there when this
-record was written (over 40 minutes), with no 11_eco2.odb. No finish, views or ``signoff run``
-followed, so this top has no sign-off figures.
+The second round's detailed route reached no violations in its twelfth pass and found 19
+antenna violations; in the reroute after the first antenna repair one worker of its third pass
+held a single thread at 80% of the pass for about 45 minutes (22:23 to 23:08), then the passes
+went on, and the antenna rounds ended clean at 23:45. Finish and views followed.
+
+.. code-block:: text
+
+   func_w routed, parasitics extracted, clocks propagated
+   slow  setup WNS   -0.247 ns  TNS    -0.938 ns  hold WNS    0.111 ns
+   fast  setup WNS    2.373 ns  TNS     0.000 ns  hold WNS    0.044 ns
+
+Sign-off (partial)
+------------------
+
+``signoff run --only parasitics,corners,slack,electrical,clocks,exceptions,constrained,sdc,equiv
+--record`` (7 threads), which wrote the top's rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  equiv, parasitics, corners, exceptions, constrained, sdc
+   FAIL  clocks       every item passes (21 of 22); the check fails only on the pending row of
+                      engine-route-10's clock misses, which nothing fails under any more
+   OPEN  slack        setup -0.2469 ns at the slow corner in func_w, u_reencap.cut_state_q[1]
+                      to _77679_/D, 2 of 21,458 endpoints (-0.4415 ns in all); hold met in every
+                      mode and corner (+0.0437 ns)
+   OPEN  electrical   u_store.u_pktbuf.g_bank[2].u_bank.u_macro/A_DIN[11] slew 0.596 ns against
+                      0.5952 ns at the slow corner (0.663 ns on engine-route-10)
+
+Against engine-route-10: the clock misses are gone (the ports' and the rate mux's OR gate's
+registers now hang behind the side buffers, and the 159 ps slew with them); the port paths
+behind ``mod_tready`` meet; the worst path is inside the re-encapsulator, where the second
+round's setup repair had stopped at -0.108 ns on its own figures. The whole ``signoff run`` was
+started after the partial one and had not finished when this record was written.
 
 Clock balance, routed
 ---------------------
@@ -71,4 +99,4 @@ the ``mod_tdata`` registers, whose clock comes 0.44 ns before the reference. Hol
 port had +0.601 ns at the fast corner with the delay cell's 0.289 ns in it. On that database
 2127167's step removed 5 of 4,052 delay cells whose outputs had less than 0.5 ns of setup slack:
 setup went from -0.691 to -0.15 ns, hold stayed at +0.02 ns. It is in the first round from
-2127167 on and has not run in a whole build.
+2127167 on and did not run on this top; the second round's sizing met those paths here.

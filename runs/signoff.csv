@@ -1,11 +1,11 @@
 name,figure,value
-gse_engine,excepted_endpoints,22166
+gse_engine,excepted_endpoints,22148
 gse_engine,exceptions,45
-gse_engine,hold_slack_ns,0.069821
+gse_engine,hold_slack_ns,0.043671
 gse_engine,max_delays_ns,64.999
 gse_engine,period_ns,8.333
-gse_engine,setup_slack_ns,-0.275016
-gse_engine,timed_endpoints,95349
+gse_engine,setup_slack_ns,-0.246891
+gse_engine,timed_endpoints,95340
 gse_reasm,bench_throughput_n_mbps,6396.2
 gse_reasm,bench_throughput_w_mbps,12367.4
 gse_reasm,cell_area_um2,1.05523e+06

@@ -68,10 +68,12 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
   a clean checkout), passed 22 checks, among them LVS, DRC, antenna, crossings, the bench on the
   final netlist, the RTL comparison, power (259.5 mW) and IR drop (VDD 0.177%, VSS 0.124%).
   engine-route-11 rebuilt this top from the tree stage with the mux side buffers, the routed
-  clock balance and the SRAM pin cells; on the flow's own figures its balance brought the top's
-  registers to 4.0 to 4.51 ns beside the partitions' estimated 4.02 to 4.53 ns at the slow
-  corner, and its second ECO round was still routing when this status was written, so it has no
-  sign-off figures (`runs/engine-route-11.rst`).
+  clock balance and the SRAM pin cells (partial `signoff run`): equivalence and the clock checks
+  pass (the clock misses of engine-route-10 are gone), hold meets (+0.044 ns), setup misses by
+  0.247 ns on 2 endpoints inside the re-encapsulator, and one packet-buffer data input reads
+  0.596 ns against its 0.595 ns slew limit (`runs/engine-route-11.rst`). On the flow's own
+  figures the balance brought the top's registers to 4.0 to 4.51 ns beside the partitions'
+  estimated 4.02 to 4.53 ns at the slow corner.
 - **Own checks.** The flat clock tree on engine-route-10 meets the insertion limit (4.649 ns
   against 5.1 ns at the slow corner) and misses core skew (0.906 ns slow, 0.634 ns typical,
   0.466 ns fast, against 0.6 ns). On engine-route-07: targets pass; the four-state check and the
