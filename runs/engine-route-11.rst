@@ -86,7 +86,32 @@ top registers' mean                     4.201 ns                     4.263 ns
 
 With the views' clock tree paths (1.987 to 2.447 ns), the partitions' registers would stand at
 about 4.015 to 4.533 ns, and the core skew over both levels at the slow corner at about
-0.55 ns; this is the flow's estimate, and the flat clock tree check did not run on it.
+0.55 ns; this is the flow's estimate.
+
+Flat clock tree (own check, flat-08)
+------------------------------------
+
+``make -f scripts/signoff_checks.mk clock-tree`` on this top and the partition of reasm-route-07
+(3 threads); the shift sessions at the typical and fast corners had not finished when this
+record was written:
+
+======  ======  ==============  ==============  ==================================
+mode    corner  insertion (ns)  core skew (ns)  top's registers (ns)
+======  ======  ==============  ==============  ==================================
+func_w  slow    4.555           0.595           3.960 to 4.489 (partitions 4.041
+                                                to 4.555)
+func_w  typ     3.002           0.473           2.529 to 2.847
+func_w  fast    2.094           0.370           1.724 to 1.964
+func_n  slow    4.557           0.595
+func_n  typ     3.004           0.473
+func_n  fast    2.095           0.370
+shift   slow    4.225           0.595
+======  ======  ==============  ==============  ==================================
+
+Core skew meets the 0.6 ns limit in every session that ran, by 5 ps at the slow corner
+(engine-route-10: 0.906 ns slow, 0.634 ns typical). The earliest register is still
+``u_reencap.evt_reencap[1]``; the top's own spread fell from 0.848 to 0.530 ns and the
+partitions' pins from 0.13 to 0.04 ns apart.
 
 Port path behind mod_tready
 ---------------------------

@@ -73,7 +73,8 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
   0.247 ns on 2 endpoints inside the re-encapsulator, and one packet-buffer data input reads
   0.596 ns against its 0.595 ns slew limit (`runs/engine-route-11.rst`). On the flow's own
   figures the balance brought the top's registers to 4.0 to 4.51 ns beside the partitions'
-  estimated 4.02 to 4.53 ns at the slow corner.
+  estimated 4.02 to 4.53 ns at the slow corner; the flat clock tree check (flat-08) then read a
+  core skew of 0.595 ns at the slow corner against 0.6 ns (0.906 ns on engine-route-10).
 - **Own checks.** The flat clock tree on engine-route-10 meets the insertion limit (4.649 ns
   against 5.1 ns at the slow corner) and misses core skew (0.906 ns slow, 0.634 ns typical,
   0.466 ns fast, against 0.6 ns). On engine-route-07: targets pass; the four-state check and the
@@ -94,8 +95,8 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
 | Hold, all corners and modes | 0 ns | partition met (+0.069 ns, reasm-route-09; +0.064 ns on reasm-route-07); top met (+0.070 ns, engine-route-10); flat over both levels -0.150 ns in shift at the fast corner inside the partitions (engine-route-07) | reasm-route-09, reasm-route-07, engine-route-10, flat-04 on engine-route-07 |
 | Static IR drop per rail | 1.5% a level | partition 0.041% (reasm-route-07); top 0.177% (VDD), 0.124% (VSS) (engine-route-07; not run on engine-route-10) | `signoff run` of reasm-route-07 and engine-route-07 |
 | Idle standard-cell power | at most 15% of workload | 8.8% on the final netlists with parasitics (24.91 of 282.98 mW) | idle-power-03 on engine-route-07 |
-| Core skew | 0.6 ns | 0.906 ns slow, 0.634 ns typical, 0.466 ns fast, flat over both levels, the same in func_w, func_n and shift at the slow corner | flat-07 on engine-route-10 |
-| Insertion delay from the core clock port | 5.1 ns | 4.649 ns slow, 3.019 ns typical, 2.085 ns fast (func_w); 4.649 ns slow in func_n, 4.725 ns in shift | flat-07 on engine-route-10 |
+| Core skew | 0.6 ns | met: 0.595 ns slow, 0.473 ns typical, 0.370 ns fast, flat over both levels in func_w and func_n, 0.595 ns in shift at the slow corner (shift typical and fast had not finished); engine-route-10 read 0.906 ns | flat-08 on engine-route-11 |
+| Insertion delay from the core clock port | 5.1 ns | 4.555 ns slow, 3.002 ns typical, 2.094 ns fast (func_w); 4.557 ns slow in func_n, 4.225 ns in shift | flat-08 on engine-route-11 |
 | Utilization at floorplan | 52% at each level | partition 52.3%, top's own area 52.1% | reasm-06, engine-07 |
 | Channels between partitions | under 30 um | 24.96 um | targets check on engine-route-07 |
 
