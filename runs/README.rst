@@ -132,10 +132,8 @@ flat-04        both        5d5ff2e  final (engine-route-07)          targets pas
                                                                      fail in every mode (``tb/pending``)
 flat-05        both        b189f02  final (engine-route-08)          clock tree fails in every mode; flat timing
                                                                      fails in func_w and func_n, shift in part
-flat-08        both        eb26739  final (engine-route-11)          clock tree meets in func_w and func_n at
-                                                                     every corner and in shift at the slow one
-                                                                     (skew 0.595 ns slow); shift typical and
-                                                                     fast not finished; flat timing not run
+flat-08        both        eb26739  final (engine-route-11)          clock tree passes in every mode and corner
+                                                                     (skew 0.595 ns slow); flat timing not run
 =============  ==========  =======  ===============================  ==========================================
 
 The records of xcheck-01, scan-sim-01 and idle-power-01 each show their check failing on a bad

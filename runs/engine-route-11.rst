@@ -92,8 +92,7 @@ Flat clock tree (own check, flat-08)
 ------------------------------------
 
 ``make -f scripts/signoff_checks.mk clock-tree`` on this top and the partition of reasm-route-07
-(3 threads); the shift sessions at the typical and fast corners had not finished when this
-record was written:
+(3 threads), which ended in CLOCK TREE PASS:
 
 ======  ======  ==============  ==============  ==================================
 mode    corner  insertion (ns)  core skew (ns)  top's registers (ns)
@@ -106,9 +105,11 @@ func_n  slow    4.557           0.595
 func_n  typ     3.004           0.473
 func_n  fast    2.095           0.370
 shift   slow    4.225           0.595
+shift   typ     2.798           0.473
+shift   fast    1.961           0.370
 ======  ======  ==============  ==============  ==================================
 
-Core skew meets the 0.6 ns limit in every session that ran, by 5 ps at the slow corner
+Core skew meets the 0.6 ns limit in every mode and corner, by 5 ps at the slow corner
 (engine-route-10: 0.906 ns slow, 0.634 ns typical). The earliest register is still
 ``u_reencap.evt_reencap[1]``; the top's own spread fell from 0.848 to 0.530 ns and the
 partitions' pins from 0.13 to 0.04 ns apart.

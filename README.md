@@ -95,8 +95,8 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
 | Hold, all corners and modes | 0 ns | partition met (+0.069 ns, reasm-route-09; +0.064 ns on reasm-route-07); top met (+0.070 ns, engine-route-10); flat over both levels -0.150 ns in shift at the fast corner inside the partitions (engine-route-07) | reasm-route-09, reasm-route-07, engine-route-10, flat-04 on engine-route-07 |
 | Static IR drop per rail | 1.5% a level | partition 0.041% (reasm-route-07); top 0.177% (VDD), 0.124% (VSS) (engine-route-07; not run on engine-route-10) | `signoff run` of reasm-route-07 and engine-route-07 |
 | Idle standard-cell power | at most 15% of workload | 8.8% on the final netlists with parasitics (24.91 of 282.98 mW) | idle-power-03 on engine-route-07 |
-| Core skew | 0.6 ns | met: 0.595 ns slow, 0.473 ns typical, 0.370 ns fast, flat over both levels in func_w and func_n, 0.595 ns in shift at the slow corner (shift typical and fast had not finished); engine-route-10 read 0.906 ns | flat-08 on engine-route-11 |
-| Insertion delay from the core clock port | 5.1 ns | 4.555 ns slow, 3.002 ns typical, 2.094 ns fast (func_w); 4.557 ns slow in func_n, 4.225 ns in shift | flat-08 on engine-route-11 |
+| Core skew | 0.6 ns | met: 0.595 ns slow, 0.473 ns typical, 0.370 ns fast, flat over both levels, the same in func_w, func_n and shift; engine-route-10 read 0.906 ns | flat-08 on engine-route-11 |
+| Insertion delay from the core clock port | 5.1 ns | 4.555 ns slow, 3.002 ns typical, 2.094 ns fast (func_w); 4.557 ns slow in func_n, 4.225 ns slow in shift (2.798 typical, 1.961 fast) | flat-08 on engine-route-11 |
 | Utilization at floorplan | 52% at each level | partition 52.3%, top's own area 52.1% | reasm-06, engine-07 |
 | Channels between partitions | under 30 um | 24.96 um | targets check on engine-route-07 |
 
