@@ -75,6 +75,13 @@ export HOLD_SLACK_MARGIN = 0.05
 # partition's. The top's setup repairs size, swap, clone and split loads, but do not buffer;
 # long wires and fanout are still buffered by the electrical repair.
 export SETUP_REPAIR_ARGS = -skip_buffering
+# The ECO's second round may buffer. Its setup repair works on the routed extraction, where few
+# endpoints are left, and the worst path of engine-route-11 (u_reencap.cut_state_q[1] to _77679_/D,
+# -0.247 ns at sign-off) ran through two long nets that only a buffer shortens: _51126_
+# (sg13g2_nand2_2, 0.234 pF, 1.14 ns slew, 0.89 ns) and _77338_ (sg13g2_a21oi_2, 0.191 pF,
+# 1.24 ns slew, 0.96 ns). Neither cell has a larger size in the library, and both slews lie under
+# the round's 1.5 ns electrical limit.
+export ECO2_SETUP_REPAIR_ARGS =
 # At placement, a first setup pass may buffer and its rebuffer chains are removed before the
 # pass above (flow/gse_engine/place.tcl): without buffering, placement of bca7a3a stopped at
 # -1.479 ns on long wires of the re-encapsulator.

@@ -68,7 +68,7 @@ if {[buffer_far_macro_inputs $::env(MACRO_INPUT_DISTANCE) sg13g2_buf_4 $::env(MA
 }
 set_max_transition $::env(ECO2_MAX_SLEW) [current_design]
 repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO2_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO2_SETUP_MARGIN) -repair_tns 100 {*}$::env(SETUP_REPAIR_ARGS)
+repair_timing -setup -setup_margin $::env(ECO2_SETUP_MARGIN) -repair_tns 100 {*}$::env(ECO2_SETUP_REPAIR_ARGS)
 repair_timing -hold -setup_margin $::env(ECO2_SETUP_MARGIN) -hold_margin $::env(ECO2_HOLD_MARGIN)
 # Cells that were placed before the round stay where they are, except those that the repair
 # resized: locked, two upsized cells overlapped their neighbours on the top (DPL-0033).
