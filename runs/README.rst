@@ -45,6 +45,7 @@ reasm-route-08   gse_reasm   3e81e23  routed, ECO 2, GDS  -0.356    -0.356    +0
 reasm-route-09   gse_reasm   795fb08  routed, ECO 3, GDS  +0.093    0.000     +0.069     0         0           1,055,230
 reasm-route-10   gse_reasm   ba8515c  routed, ECO 3, GDS  +0.093    0.000     +0.057     0         not run     not read
 engine-route-11  gse_engine  eb26739  routed, ECO 2, GDS  -0.247    -0.442    +0.044     0         not run     not read
+engine-route-12  gse_engine  ba8515c  detailed route      -0.229    -0.271    -0.109     0         not routed  not read
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -100,6 +101,11 @@ sign-off run (``reasm-route-10.rst``).
 engine-route-11 rebuilt the top of engine-route-10 from the tree stage on reasm-route-07, with
 the scripts of 3e81e23 to eb26739 by stage; its figures are from a partial sign-off run
 (``engine-route-11.rst``).
+engine-route-12 rebuilt the top from the tree stage at ba8515c on reasm-route-09; its figures are
+global route's (func_w, parasitics from the global routes, hold at the fast corner). Its detailed
+route reached no violations and was stopped at half of the first pass of the reroute after the
+first antenna repair, while reasm-route-10 rebuilt its partition's ECO; the top was not taken
+further on reasm-route-09, and no record beyond this row was kept.
 ``engine-tree-01.rst`` records the trials of the top's clock tree, which stopped after the tree.
 
 ``floorplan-check.rst`` records the floorplan check and the CI placement run failing on bad

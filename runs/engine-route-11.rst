@@ -66,7 +66,9 @@ Against engine-route-10: the clock misses are gone (the ports' and the rate mux'
 registers now hang behind the side buffers, and the 159 ps slew with them); the port paths
 behind ``mod_tready`` meet; the worst path is inside the re-encapsulator, where the second
 round's setup repair had stopped at -0.108 ns on its own figures. The whole ``signoff run`` was
-started after the partial one and had not finished when this record was written.
+started after the partial one and was stopped at the end of that session, after design, size,
+structure, placement, equiv, antenna, grid and crossings had passed; engine-route-13 replaced
+this top.
 
 Clock balance, routed
 ---------------------
