@@ -82,8 +82,14 @@ proc buffer_far_macro_inputs {limit master_name slew_limit} {
       }
       set slew [get_property $sta_pin slew_max]
       if {abs($x - [$origin xMin]) + abs($y - [$origin yMin]) <= $limit && $slew <= $slew_limit} continue
-      set buffer [odb::dbInst_create $block $master macro_inbuf_$added]
-      set near [odb::dbNet_create $block macro_innet_$added]
+      # Each round numbers its buffers on from those of the rounds before: a name that is taken
+      # gives no cell (dbInst_create returns NULL), which stopped the top's second round.
+      set serial 0
+      while {[$block findInst macro_inbuf_$serial] ne "NULL" || [$block findNet macro_innet_$serial] ne "NULL"} {
+        incr serial
+      }
+      set buffer [odb::dbInst_create $block $master macro_inbuf_$serial]
+      set near [odb::dbNet_create $block macro_innet_$serial]
       $iterm disconnect
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $near
