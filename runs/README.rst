@@ -43,7 +43,7 @@ reasm-route-07   gse_reasm   1ff22ed  routed, ECO 2, GDS  -0.183    -0.391    +0
 engine-route-10  gse_engine  1ff22ed  routed, ECO 2, GDS  -0.275    -6.637    +0.070     0         not run     not read
 reasm-route-08   gse_reasm   3e81e23  routed, ECO 2, GDS  -0.356    -0.356    +0.036     0         not run     not read
 reasm-route-09   gse_reasm   795fb08  routed, ECO 3, GDS  +0.093    0.000     +0.069     0         0           1,055,230
-reasm-route-10   gse_reasm   ba8515c  routed, ECO 3, GDS  +0.093    0.000     +0.057     0         not run     not read
+reasm-route-10   gse_reasm   ba8515c  routed, ECO 3, GDS  +0.093    0.000     +0.057     0         0           1,055,030
 engine-route-11  gse_engine  eb26739  routed, ECO 2, GDS  -0.247    -0.442    +0.044     0         not run     not read
 engine-route-12  gse_engine  ba8515c  detailed route      -0.229    -0.271    -0.109     0         not routed  not read
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
@@ -96,8 +96,8 @@ engine-route-10 rebuilt the top from the tree stage with the scripts of 1ff22ed 
 reasm-route-08 and -09 rebuilt reasm-route-07's partition from the ECO stage, with the scripts of
 3e81e23 and 795fb08: the first from a partial sign-off run (``reasm-route-08.rst``), the second
 judged by a whole ``signoff run`` (``reasm-route-09.rst``); the top was not built on either.
-reasm-route-10 rebuilt it again from the ECO stage at ba8515c; its figures are from a partial
-sign-off run (``reasm-route-10.rst``).
+reasm-route-10 rebuilt it again from the ECO stage at ba8515c; its figures are a whole
+``signoff run``'s, the first to end in SIGNOFF PASS (``reasm-route-10.rst``).
 engine-route-11 rebuilt the top of engine-route-10 from the tree stage on reasm-route-07, with
 the scripts of 3e81e23 to eb26739 by stage; its figures are from a partial sign-off run
 (``engine-route-11.rst``).

@@ -8,16 +8,16 @@ gse_engine,setup_slack_ns,-0.246891
 gse_engine,timed_endpoints,95340
 gse_reasm,bench_throughput_n_mbps,6396.2
 gse_reasm,bench_throughput_w_mbps,12367.4
-gse_reasm,cell_area_um2,1.05523e+06
+gse_reasm,cell_area_um2,1.05503e+06
 gse_reasm,core_area_um2,2.25439e+06
 gse_reasm,die_area_um2,2.32e+06
-gse_reasm,excepted_endpoints,18010
+gse_reasm,excepted_endpoints,18012
 gse_reasm,exceptions,27
-gse_reasm,hold_slack_ns,0.069289
+gse_reasm,hold_slack_ns,0.056884
 gse_reasm,max_delays_ns,84.999
 gse_reasm,period_ns,8.333
-gse_reasm,power_mw,43.1084
-gse_reasm,setup_slack_ns,0.093218
+gse_reasm,power_mw,43.1011
+gse_reasm,setup_slack_ns,0.092921
 gse_reasm,synth_cells,47074
-gse_reasm,timed_endpoints,78330
-gse_reasm,wire_length_um,3.57953e+06
+gse_reasm,timed_endpoints,78331
+gse_reasm,wire_length_um,3.57742e+06

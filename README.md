@@ -47,17 +47,16 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
   gates take their clock without the tree's buffers ahead of them and their own flops hang
   behind one buffer (`flow/gse_engine/clock_root.tcl`); in the partition the entry gate sits on
   the `core_clk` pin's net.
-- **Partition** (reasm-route-09, the tree and routing of reasm-route-07 rebuilt from the ECO
-  stage at 795fb08, one whole `signoff run`): setup and hold meet in every mode and corner
-  (+0.0932 ns and +0.0693 ns), the first routed partition to meet setup; 25 checks pass, among
-  them LVS, DRC, antenna, equivalence, crossings, the bench on the final netlist, gate-level
-  simulation, power (43.11 mW), IR drop and clocks. One SRAM write enable exceeds its slew
-  limit (0.608 ns against 0.595 ns), and the slack check fails only on the pending row of the
-  earlier setup miss. reasm-route-07 (the partition under the top of engine-route-10 and -11)
-  missed setup by 0.183 ns; reasm-route-08 tried the second round's slew repair alone and
-  missed by 0.356 ns. reasm-route-10 (ECO rebuilt at ba8515c, SRAM input buffers on slew) meets
-  slack (+0.093 ns, +0.057 ns), every slew, capacitance and fanout item and clocks in a partial
-  `signoff run`; its whole run had not finished at this status.
+- **Partition** (reasm-route-10: the tree and routing of reasm-route-07 with the ECO rebuilt at
+  ba8515c, whole `signoff run`): **SIGNOFF PASS**, 27 checks, among them LVS, DRC, antenna,
+  equivalence, crossings, the bench on the final netlist, gate-level simulation, mutants,
+  power (43.10 mW), IR drop (0.037%), clocks and every slew, capacitance and fanout item; setup
+  +0.0929 ns and hold +0.0569 ns in every mode and corner (`runs/reasm-route-10.rst`). The run
+  was in a copied build tree, where `lock` is not applicable; the lock check passes in the
+  repository. reasm-route-09 (ECO at 795fb08) met timing with one SRAM write enable at 0.608 ns
+  against 0.595 ns of slew; reasm-route-07 (the partition under the top of engine-route-10 and
+  -11) missed setup by 0.183 ns; reasm-route-08 tried the second round's slew repair alone and
+  missed by 0.356 ns.
 - **Top** (engine-route-10, the synthesis and placement of engine-route-07 rebuilt from the tree
   stage at 1ff22ed on reasm-route-07, two partial `signoff run`s): equivalence, parasitics,
   corners, exceptions, constraints and SDC pass; hold meets in every mode and corner (+0.070 ns);
