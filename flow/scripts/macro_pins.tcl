@@ -1,3 +1,24 @@
+# A place just outside the edge of a macro (an SRAM or a partition) that holds the pin, for a
+# cell beside it (database units; left: the cell's width and more, west of the macro). The pin's
+# own shape decides the edge: its centre lies inside the macro, 0.13 um below the top edge of the
+# SRAMs, which are mirrored at the top with their pins on that edge, and a test on the centre
+# put each such buffer beside the macro's east end, up to 880 um from its pin once legalized
+# (engine-route-13's first round).
+proc macro_pin_outside {macro pin {left 5000}} {
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {[$pin yMin] <= [$macro yMin]} {
+    set y [expr {[$macro yMin] - 2000}]
+  } elseif {[$pin yMax] >= [$macro yMax]} {
+    set y [expr {[$macro yMax] + 500}]
+  } elseif {[$pin xMin] <= [$macro xMin]} {
+    set x [expr {[$macro xMin] - $left}]
+  } else {
+    set x [expr {[$macro xMax] + 500}]
+  }
+  return [list $x $y]
+}
+
 # TIE CELLS AT MACRO PINS
 # Synthesis shares one tie cell among many constant inputs, and placement leaves it among the
 # logic. On the routed partition an sg13g2_tiehi 425 um away drove an SRAM's byte mask input
@@ -26,16 +47,7 @@ proc tie_macro_pins {limit} {
       $iterm connect $net
       [$tie findITerm [[$output getMTerm] getName]] connect $net
       # The cell stands just outside the macro, under the pin; the legalization finds its row.
-      set macro [[$iterm getInst] getBBox]
-      if {$y <= [$macro yMin]} {
-        set y [expr {[$macro yMin] - 2000}]
-      } elseif {$y >= [$macro yMax]} {
-        set y [expr {[$macro yMax] + 500}]
-      } elseif {$x <= [$macro xMin]} {
-        set x [expr {[$macro xMin] - 3000}]
-      } else {
-        set x [expr {[$macro xMax] + 500}]
-      }
+      lassign [macro_pin_outside [[$iterm getInst] getBBox] $pin 3000] x y
       $tie setLocation $x $y
       $tie setPlacementStatus PLACED
       incr added
@@ -81,7 +93,8 @@ proc buffer_far_macro_inputs {limit master_name slew_limit} {
         error "no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
       }
       set slew [get_property $sta_pin slew_max]
-      if {abs($x - [$origin xMin]) + abs($y - [$origin yMin]) <= $limit && $slew <= $slew_limit} continue
+      set distance [expr {abs($x - [$origin xMin]) + abs($y - [$origin yMin])}]
+      if {$distance <= $limit && $slew <= $slew_limit} continue
       # Each round numbers its buffers on from those of the rounds before: a name that is taken
       # gives no cell (dbInst_create returns NULL), which stopped the top's second round.
       set serial 0
@@ -94,19 +107,11 @@ proc buffer_far_macro_inputs {limit master_name slew_limit} {
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $near
       $iterm connect $near
-      if {$y <= [$macro yMin]} {
-        set y [expr {[$macro yMin] - 2000}]
-      } elseif {$y >= [$macro yMax]} {
-        set y [expr {[$macro yMax] + 500}]
-      } elseif {$x <= [$macro xMin]} {
-        set x [expr {[$macro xMin] - 5000}]
-      } else {
-        set x [expr {[$macro xMax] + 500}]
-      }
+      lassign [macro_pin_outside $macro $pin] x y
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       puts [format "Far SRAM input: %s/%s %.0f um from %s, slew %.3f ns" [$inst getName] [[$iterm getMTerm] getName] \
-        [expr {(abs($x - [$origin xMin]) + abs($y - [$origin yMin])) / 1000.0}] [$driver_inst getName] $slew]
+        [expr {$distance / 1000.0}] [$driver_inst getName] $slew]
       incr added
     }
   }
