@@ -134,7 +134,7 @@ $(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(BUILD)/eco.stamp
 	@test -f $@
 
 $(BUILD)/eco2.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/eco2.tcl $(SCRIPTS)/macro_pins.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE),REPAIR_DONT_USE ECO2_SETUP_REPAIR_ARGS ECO2_SETUP_MARGIN ECO2_HOLD_MARGIN MACRO_INPUT_DISTANCE MACRO_INPUT_SLEW ECO2_MAX_SLEW ECO2_SLEW_MARGIN ECO_CAP_MARGIN FILL_CELLS ANTENNA_MARGIN)
+	$(call stamp,$(SCRIPTS)/eco2.tcl $(SCRIPTS)/macro_pins.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/rebuffer_chains.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE),REPAIR_DONT_USE ECO2_SETUP_REPAIR_ARGS ECO2_SETUP_MARGIN ECO2_HOLD_MARGIN MACRO_INPUT_DISTANCE MACRO_INPUT_SLEW ECO2_MAX_SLEW ECO2_SLEW_MARGIN ECO_CAP_MARGIN FILL_CELLS ANTENNA_MARGIN)
 
 $(BUILD)/11_eco2.odb: $(BUILD)/10_eco.odb $(BUILD)/eco2.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports

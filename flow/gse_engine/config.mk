@@ -80,7 +80,9 @@ export SETUP_REPAIR_ARGS = -skip_buffering
 # -0.247 ns at sign-off) ran through two long nets that only a buffer shortens: _51126_
 # (sg13g2_nand2_2, 0.234 pF, 1.14 ns slew, 0.89 ns) and _77338_ (sg13g2_a21oi_2, 0.191 pF,
 # 1.24 ns slew, 0.96 ns). Neither cell has a larger size in the library, and both slews lie under
-# the round's 1.5 ns electrical limit.
+# the round's 1.5 ns electrical limit. On engine-route-13 that repair strung 20 rebuffer cells in
+# series on one net and the top read -0.284 ns; eco2.tcl now removes such chains and repairs
+# again without buffering, as the placement does.
 export ECO2_SETUP_REPAIR_ARGS =
 # At placement, a first setup pass may buffer and its rebuffer chains are removed before the
 # pass above (flow/gse_engine/place.tcl): without buffering, placement of bca7a3a stopped at

@@ -69,6 +69,20 @@ if {[buffer_far_macro_inputs $::env(MACRO_INPUT_DISTANCE) sg13g2_buf_4 $::env(MA
 set_max_transition $::env(ECO2_MAX_SLEW) [current_design]
 repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO2_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO2_SETUP_MARGIN) -repair_tns 100 {*}$::env(ECO2_SETUP_REPAIR_ARGS)
+# A setup repair that may buffer can string rebuffer cells in series on one net: on the top of
+# engine-route-13 it put 20 sg13g2_buf_2 (rebuffer33880 to rebuffer33899) behind _45572_ inside
+# the re-encapsulator, 2.3 ns on the path to u_reencap.rd_ready once routed, and the flow's final
+# report read -0.284 ns there after +0.053 ns on this round's own figures. As at the top's
+# placement (flow/gse_engine/place.tcl), chains of four or more go, and a pass without
+# buffering repairs what is left.
+if {[lsearch -exact $::env(ECO2_SETUP_REPAIR_ARGS) -skip_buffering] < 0
+    && [file exists flow/$::env(LEVEL)/rebuffer_chains.tcl]} {
+  source flow/$::env(LEVEL)/rebuffer_chains.tcl
+  remove_rebuffer_chains 4
+  estimate_parasitics -placement
+  read_corner_spef $spef
+  repair_timing -setup -setup_margin $::env(ECO2_SETUP_MARGIN) -repair_tns 100 {*}$::env(SETUP_REPAIR_ARGS)
+}
 repair_timing -hold -setup_margin $::env(ECO2_SETUP_MARGIN) -hold_margin $::env(ECO2_HOLD_MARGIN)
 # Cells that were placed before the round stay where they are, except those that the repair
 # resized: locked, two upsized cells overlapped their neighbours on the top (DPL-0033).
