@@ -46,6 +46,7 @@ reasm-route-09   gse_reasm   795fb08  routed, ECO 3, GDS  +0.093    0.000     +0
 reasm-route-10   gse_reasm   ba8515c  routed, ECO 3, GDS  +0.093    0.000     +0.057     0         0           1,055,030
 engine-route-11  gse_engine  eb26739  routed, ECO 2, GDS  -0.247    -0.442    +0.044     0         not run     not read
 engine-route-12  gse_engine  ba8515c  detailed route      -0.229    -0.271    -0.109     0         not routed  not read
+engine-route-13  gse_engine  2cf1a9e  routed, ECO 2, GDS  -0.2845   -0.742    -0.023     0         not run     not read
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -106,6 +107,10 @@ global route's (func_w, parasitics from the global routes, hold at the fast corn
 route reached no violations and was stopped at half of the first pass of the reroute after the
 first antenna repair, while reasm-route-10 rebuilt its partition's ECO; the top was not taken
 further on reasm-route-09, and no record beyond this row was kept.
+engine-route-13 rebuilt the top from the tree stage on reasm-route-10 (scripts of 93f2f1d, the
+second ECO round's restart at 2cf1a9e), with a buffering setup repair in the second round; its
+figures are from a partial sign-off run (``engine-route-13.rst``). It is worse than
+engine-route-11 on setup, hold and SRAM input slew, for the causes that its record gives.
 ``engine-tree-01.rst`` records the trials of the top's clock tree, which stopped after the tree.
 
 ``floorplan-check.rst`` records the floorplan check and the CI placement run failing on bad
