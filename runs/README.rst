@@ -47,6 +47,7 @@ reasm-route-10   gse_reasm   ba8515c  routed, ECO 3, GDS  +0.093    0.000     +0
 engine-route-11  gse_engine  eb26739  routed, ECO 2, GDS  -0.247    -0.442    +0.044     0         not run     not read
 engine-route-12  gse_engine  ba8515c  detailed route      -0.229    -0.271    -0.109     0         not routed  not read
 engine-route-13  gse_engine  2cf1a9e  routed, ECO 2, GDS  -0.2845   -0.742    -0.023     0         not run     not read
+engine-route-14  gse_engine  4673565  ECO 3, routing      -0.28     not read  +0.03      not read  not routed  not read
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -111,6 +112,13 @@ engine-route-13 rebuilt the top from the tree stage on reasm-route-10 (scripts o
 second ECO round's restart at 2cf1a9e), with a buffering setup repair in the second round; its
 figures are from a partial sign-off run (``engine-route-13.rst``). It is worse than
 engine-route-11 on setup, hold and SRAM input slew, for the causes that its record gives.
+engine-route-14 ran the ECO's third round at 4673565 on engine-route-13's second-round
+database, in a copy of its tree (4 threads); its figures are that round's own at its start, on the
+routed extraction. The round added 48 SRAM input buffers, now beside their pins, and 20 buffers
+for slew; its buffering setup repair stopped at -0.135 ns, the removal of rebuffer chains took
+out 30 rebuffer cells, and the pass without buffering stopped at -0.025 ns on its figures, with
+175 nets changed. It was stopped in the second pass of its detailed route to leave the cores to
+engine-route-13's whole sign-off run at the end of the session, and has no record beyond this.
 ``engine-tree-01.rst`` records the trials of the top's clock tree, which stopped after the tree.
 
 ``floorplan-check.rst`` records the floorplan check and the CI placement run failing on bad
@@ -145,6 +153,11 @@ flat-05        both        b189f02  final (engine-route-08)          clock tree 
                                                                      fails in func_w and func_n, shift in part
 flat-08        both        eb26739  final (engine-route-11)          clock tree passes in every mode and corner
                                                                      (skew 0.595 ns slow); flat timing not run
+xcheck-05      both        2cf1a9e  final (engine-route-13)          no unknown control output after reset
+scan-sim-05    both        2cf1a9e  final (engine-route-13)          all 20 chains intact, 3,420 shift cycles
+flat-09        both        2cf1a9e  final (engine-route-13)          flat timing fails: func_w setup -0.284 ns;
+                                                                     shift hold -0.134 ns fast inside the
+                                                                     partitions; clock tree not run
 =============  ==========  =======  ===============================  ==========================================
 
 The records of xcheck-01, scan-sim-01 and idle-power-01 each show their check failing on a bad

@@ -40,11 +40,12 @@ Sign-off (partial)
 ------------------
 
 ``signoff run --only parasitics,corners,slack,electrical,clocks,exceptions,constrained,sdc``
-(5 threads, out of its own folder), with the pending rows of engine-route-11:
+(5 threads, in a folder of its own), with the pending rows of engine-route-11; it did not write
+``runs/signoff.csv``, whose top rows stay engine-route-11's:
 
 .. code-block:: text
 
-   PASS  parasitics, corners
+   PASS  parasitics, corners, clocks, constrained, exceptions, sdc
    OPEN  slack        setup -0.2845 ns at the slow corner in func_w,
                       u_reencap.cut_state_q[0] to u_reencap.rd_ready/D, 4 of 21,458 endpoints
                       (-0.7418 ns in all); hold -0.0229 ns at the fast corner in shift,
@@ -88,5 +89,27 @@ the database:
 * The shift-mode hold miss at the fast corner is new. The second round, which routes every net
   again, repairs hold in the functional mode only; this path has not been read further.
 
-The whole ``signoff run`` of this top was started beside the partial one; see the runs table for
-what it reached.
+Sign-off (whole, unfinished)
+----------------------------
+
+The whole ``signoff run`` of this top (8 threads, beside the partial one, with the partition's
+whole run of reasm-route-10 under the same tree) had not ended when this record was written:
+
+.. code-block:: text
+
+   PASS  design, size, structure, placement, grid, antenna, equiv, crossings, lvs,
+         bench (21 items), macros, power (10 items), parasitics, corners, coverage, routing,
+         ir (VDD 0.13%, VSS 0.15%), gatesim, clocks, constrained, exceptions, sdc
+   OPEN  slack, electrical   as in the partial run
+   not ended: drc, rtl, mutants, levels, record
+
+Own checks on this top with reasm-route-10 (``make -f scripts/signoff_checks.mk TREE=build
+flat-timing`` and the commands of ``make signoff-xcheck`` and ``make signoff-scan``): the
+four-state check passes (1,200 samples over 5 us after reset); the scan shift simulation passes
+(the partition's 4 chains in 2,509 shift cycles, then all 20 chains in 3,420); flat timing
+fails, in func_w on this top's setup miss (-0.284 ns) and in shift on hold inside the partitions
+(-0.134 ns at the fast corner on 38 endpoints, -0.107 ns typical, -0.096 ns slow): on
+``u_reasm2/u_input.write_gray_q[1]`` to its synchronizer's first stage, both sides take scan_clk
+and the core side's clock arrives 0.567 ns after the carrier side's. Hold across the partitions'
+edges meets (+0.128 ns at the fast corner in shift). Idle power had not ended; the flat clock
+tree check did not run.

@@ -10,9 +10,9 @@ each) stand in a row along the north edge, and the top level (`gse_engine`) with
 buffer, router interface, beam queues, re-encapsulator and APB registers fills the band beneath.
 The design holds 20 SRAMs of the kit.
 
-![Routed top level](runs/engine-route-10_final.png)
+![Routed top level](runs/engine-route-13_final.png)
 
-The picture is the routed top level of run engine-route-10: the four
+The picture is the routed top level of run engine-route-13: the four
 partitions' abstracts along the north edge, the top's logic in the band beneath and the
 packet-buffer banks on the south edge. The routed partition of reasm-route-04 is in
 `runs/gse_reasm_routed.png`.
@@ -57,30 +57,34 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
   against 0.595 ns of slew; reasm-route-07 (the partition under the top of engine-route-10 and
   -11) missed setup by 0.183 ns; reasm-route-08 tried the second round's slew repair alone and
   missed by 0.356 ns.
-- **Top** (engine-route-10, the synthesis and placement of engine-route-07 rebuilt from the tree
-  stage at 1ff22ed on reasm-route-07, two partial `signoff run`s): equivalence, parasitics,
-  corners, exceptions, constraints and SDC pass; hold meets in every mode and corner (+0.070 ns);
-  setup misses by 0.275 ns on 50 endpoints behind the input port `mod_tready`; one packet-buffer
-  data input exceeds its slew limit; the clock check fails on the clock ports driving the muxes'
-  flops without a tree and a 159 ps clock slew at one of them. DRC, LVS, power, IR drop, the
-  benches and crossings did not run on it. The last whole top run, engine-route-07 (5d5ff2e, from
-  a clean checkout), passed 22 checks, among them LVS, DRC, antenna, crossings, the bench on the
-  final netlist, the RTL comparison, power (259.5 mW) and IR drop (VDD 0.177%, VSS 0.124%).
-  engine-route-11 rebuilt this top from the tree stage with the mux side buffers, the routed
-  clock balance and the SRAM pin cells (partial `signoff run`): equivalence and the clock checks
-  pass (the clock misses of engine-route-10 are gone), hold meets (+0.044 ns), setup misses by
-  0.247 ns on 2 endpoints inside the re-encapsulator, and one packet-buffer data input reads
-  0.596 ns against its 0.595 ns slew limit (`runs/engine-route-11.rst`). On the flow's own
-  figures the balance brought the top's registers to 4.0 to 4.51 ns beside the partitions'
-  estimated 4.02 to 4.53 ns at the slow corner; the flat clock tree check (flat-08) then read a
-  core skew of 0.595 ns at the slow corner against 0.6 ns (0.906 ns on engine-route-10).
-- **Own checks.** The flat clock tree on engine-route-10 meets the insertion limit (4.649 ns
-  against 5.1 ns at the slow corner) and misses core skew (0.906 ns slow, 0.634 ns typical,
-  0.466 ns fast, against 0.6 ns). On engine-route-07: targets pass; the four-state check and the
-  scan shift simulation (20 chains, 3,420 cycles) pass on the final netlists; idle power is 8.8%
-  of the workload's; flat timing fails on the partition's setup miss, the bank hold miss, and
-  hold in shift inside the partitions (-0.150 ns at the fast corner). Flat timing and the
-  simulations did not run on engine-route-10.
+- **Top** (engine-route-13: the synthesis and placement of engine-route-07 rebuilt from the tree
+  stage on reasm-route-10, with a setup repair that may buffer in the ECO's second round; partial
+  `signoff run`): parasitics, corners, clocks, constraints, exceptions and SDC pass; setup misses by 0.2845 ns on 4 endpoints inside
+  the re-encapsulator, through 20 buffers in series that the second round's repair strung on one
+  net; hold misses by 0.023 ns in shift at the fast corner on 4 endpoints; one packet-buffer data
+  input reads 0.766 ns against 0.595 ns of slew, behind an SRAM input buffer that the ECO placed
+  beside the macro's far end (`runs/engine-route-13.rst`). Both faults are fixed in the flow
+  (4673565, 62fd49f) and have not yet run in a build.
+  Its whole `signoff run` (8 threads), unfinished at this status, had passed design, size,
+  structure, placement, grid, antenna, equivalence, crossings, LVS, the bench on the final
+  netlist (21 items), coverage, macros, power, routing, IR drop (0.13% VDD, 0.15% VSS), gate-level
+  simulation, clocks, constraints, exceptions and SDC, with slack and electrical open as above;
+  DRC, the RTL comparison, mutants, levels and record had not ended.
+  engine-route-11 (on reasm-route-07, partial run) is the best top so far: equivalence and the
+  clock checks pass, hold meets (+0.044 ns), setup misses by 0.247 ns on 2 endpoints, and one data
+  input reads 0.596 ns against 0.595 ns. The last whole top run before these, engine-route-07
+  (5d5ff2e, from a clean checkout), passed 22 checks, among them LVS, DRC, antenna, crossings,
+  the bench on the final netlist, power (259.5 mW) and IR drop (VDD 0.177%, VSS 0.124%).
+- **Own checks** on engine-route-13 with reasm-route-10 (flat-09, xcheck-05, scan-sim-05): the
+  four-state check passes on the final netlists; the scan shift simulation passes (20 chains, 3,420 shift cycles);
+  flat timing fails: func_w setup -0.284 ns at the slow corner (the top's own miss above), hold
+  met in func_w and func_n (+0.027 ns fast), and in shift hold -0.134 ns at the fast corner on
+  38 endpoints inside the partitions, from the carrier side to the core side (such as
+  u_reasm2/u_input.write_gray_q[1] to its synchronizer's first stage), where the core side's
+  clock arrives 0.567 ns after the carrier side's. Idle power had not ended on engine-route-13 at this status
+  (8.8% of the workload's on engine-route-07). The flat clock tree check last ran
+  on engine-route-11 (flat-08), where it passed in every mode and corner; it did not run on
+  engine-route-13.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -90,9 +94,9 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
 | Header to context decision | 6 core cycles | 5 cycles, RTL assertion on every lookup | bench, d33ef65 |
 | CRC-32 update of a 64-bit word | 1 cycle | one-cycle unit, RTL assertion against a byte-serial reference | bench, d33ef65 |
 | Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.3% | signoff coverage on 2f30508 (top) and in the partition's run of engine-route-07's tree |
-| Setup, slow corner with OCV, all modes | 0 ns | partition met, +0.093 ns (reasm-route-09; -0.183 ns on reasm-route-07, under the top); top -0.275 ns, 50 endpoints behind `mod_tready` (engine-route-10); the top met at +0.060 ns on engine-route-07 | `signoff run` of reasm-route-09 at 795fb08, of reasm-route-07 and engine-route-10 at 1ff22ed, of engine-route-07 at 5d5ff2e |
-| Hold, all corners and modes | 0 ns | partition met (+0.069 ns, reasm-route-09; +0.064 ns on reasm-route-07); top met (+0.070 ns, engine-route-10); flat over both levels -0.150 ns in shift at the fast corner inside the partitions (engine-route-07) | reasm-route-09, reasm-route-07, engine-route-10, flat-04 on engine-route-07 |
-| Static IR drop per rail | 1.5% a level | partition 0.041% (reasm-route-07); top 0.177% (VDD), 0.124% (VSS) (engine-route-07; not run on engine-route-10) | `signoff run` of reasm-route-07 and engine-route-07 |
+| Setup, slow corner with OCV, all modes | 0 ns | partition met, +0.093 ns (reasm-route-10); top -0.2845 ns on 4 endpoints inside the re-encapsulator (engine-route-13), -0.247 ns on 2 (engine-route-11); the top met at +0.060 ns on engine-route-07 | `signoff run` of reasm-route-10 (whole) and engine-route-13 (partial) at 93f2f1d and 2cf1a9e, of engine-route-11 at eb26739, of engine-route-07 at 5d5ff2e |
+| Hold, all corners and modes | 0 ns | partition met (+0.057 ns, reasm-route-10); top -0.023 ns in shift at the fast corner (engine-route-13), met at +0.044 ns on engine-route-11; flat over both levels -0.134 ns in shift at the fast corner inside the partitions (flat-09 on engine-route-13) | reasm-route-10, engine-route-13, engine-route-11, flat-09 |
+| Static IR drop per rail | 1.5% a level | partition 0.037% (reasm-route-10); top 0.177% (VDD), 0.124% (VSS) (engine-route-07); 0.13% (VDD), 0.15% (VSS) on engine-route-13 | `signoff run` of reasm-route-10, engine-route-07 and engine-route-13 |
 | Idle standard-cell power | at most 15% of workload | 8.8% on the final netlists with parasitics (24.91 of 282.98 mW) | idle-power-03 on engine-route-07 |
 | Core skew | 0.6 ns | met: 0.595 ns slow, 0.473 ns typical, 0.370 ns fast, flat over both levels, the same in func_w, func_n and shift; engine-route-10 read 0.906 ns | flat-08 on engine-route-11 |
 | Insertion delay from the core clock port | 5.1 ns | 4.555 ns slow, 3.002 ns typical, 2.094 ns fast (func_w); 4.557 ns slow in func_n, 4.225 ns slow in shift (2.798 typical, 1.961 fast) | flat-08 on engine-route-11 |
