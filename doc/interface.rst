@@ -197,7 +197,8 @@ Top ports
 
 The core ports are timed on the clock at ``core_clk_out``, which the router and the modulator
 use. Its insertion delay from the selected core clock port, rising edge, on the routed top of
-engine-route-10 with extracted parasitics (``scripts/clock_out_latency.tcl``):
+engine-route-13 with extracted parasitics (``scripts/clock_out_latency.tcl``; engine-route-10 read
+1.122 ns at the slow corner, before the clock muxes' side cells moved behind their own buffer):
 
 .. list-table::
    :header-rows: 1
@@ -207,16 +208,17 @@ engine-route-10 with extracted parasitics (``scripts/clock_out_latency.tcl``):
      - typical
      - fast
    * - func_w (from ``core_fast_clk``)
-     - 1.122 ns
-     - 0.703 ns
-     - 0.462 ns
+     - 0.966 ns
+     - 0.607 ns
+     - 0.400 ns
    * - func_n (from ``core_slow_clk``)
-     - 1.123 ns
-     - 0.703 ns
-     - 0.462 ns
+     - 0.968 ns
+     - 0.609 ns
+     - 0.401 ns
 
 The router's and the modulator's trees are balanced to it at chip level. The engine's own core
-registers see the clock later, 4.20 ns on average for the top's registers at the slow corner in func_w on the same run
+registers see the clock later, 4.25 ns on average for the top's registers at the slow corner in func_w on the flow's
+figures after the routed clock balance of engine-route-13
 (``tb/pending`` gives the flat figures). Chains 4p to 4p+3 belong to partition p, and chains 16 to 19 to the top's own logic.
 
 Partition ports
