@@ -155,6 +155,7 @@ flat-08        both        eb26739  final (engine-route-11)          clock tree 
                                                                      (skew 0.595 ns slow); flat timing not run
 xcheck-05      both        2cf1a9e  final (engine-route-13)          no unknown control output after reset
 scan-sim-05    both        2cf1a9e  final (engine-route-13)          all 20 chains intact, 3,420 shift cycles
+idle-power-04  both        2cf1a9e  final with parasitics            idle 22.34 mW, 7.9% of workload (282.48 mW)
 flat-09        both        2cf1a9e  final (engine-route-13)          flat timing fails: func_w setup -0.284 ns;
                                                                      shift hold -0.134 ns fast inside the
                                                                      partitions; clock tree not run

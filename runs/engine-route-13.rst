@@ -101,7 +101,8 @@ whole run of reasm-route-10 under the same tree) had not ended when this record 
          bench (21 items), macros, power (10 items), parasitics, corners, coverage, routing,
          ir (VDD 0.13%, VSS 0.15%), gatesim, clocks, constrained, exceptions, sdc
    OPEN  slack, electrical   as in the partial run
-   not ended: drc, rtl, mutants, levels, record
+   PASS  rtl, mutants (after this record's first version)
+   not ended: drc, levels, record
 
 Own checks on this top with reasm-route-10 (``make -f scripts/signoff_checks.mk TREE=build
 flat-timing`` and the commands of ``make signoff-xcheck`` and ``make signoff-scan``): the
@@ -111,5 +112,5 @@ fails, in func_w on this top's setup miss (-0.284 ns) and in shift on hold insid
 (-0.134 ns at the fast corner on 38 endpoints, -0.107 ns typical, -0.096 ns slow): on
 ``u_reasm2/u_input.write_gray_q[1]`` to its synchronizer's first stage, both sides take scan_clk
 and the core side's clock arrives 0.567 ns after the carrier side's. Hold across the partitions'
-edges meets (+0.128 ns at the fast corner in shift). Idle power had not ended; the flat clock
-tree check did not run.
+edges meets (+0.128 ns at the fast corner in shift). Idle power passes: 7.9% of the workload's (22.34 of 282.48 mW at the
+typical corner). The flat clock tree check did not run.

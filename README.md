@@ -69,20 +69,20 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
   structure, placement, grid, antenna, equivalence, crossings, LVS, the bench on the final
   netlist (21 items), coverage, macros, power, routing, IR drop (0.13% VDD, 0.15% VSS), gate-level
   simulation, clocks, constraints, exceptions and SDC, with slack and electrical open as above;
-  DRC, the RTL comparison, mutants, levels and record had not ended.
+  the RTL comparison and mutants passed later; DRC, levels and record had not ended.
   engine-route-11 (on reasm-route-07, partial run) is the best top so far: equivalence and the
   clock checks pass, hold meets (+0.044 ns), setup misses by 0.247 ns on 2 endpoints, and one data
   input reads 0.596 ns against 0.595 ns. The last whole top run before these, engine-route-07
   (5d5ff2e, from a clean checkout), passed 22 checks, among them LVS, DRC, antenna, crossings,
   the bench on the final netlist, power (259.5 mW) and IR drop (VDD 0.177%, VSS 0.124%).
-- **Own checks** on engine-route-13 with reasm-route-10 (flat-09, xcheck-05, scan-sim-05): the
+- **Own checks** on engine-route-13 with reasm-route-10 (flat-09, xcheck-05, scan-sim-05, idle-power-04): the
   four-state check passes on the final netlists; the scan shift simulation passes (20 chains, 3,420 shift cycles);
   flat timing fails: func_w setup -0.284 ns at the slow corner (the top's own miss above), hold
   met in func_w and func_n (+0.027 ns fast), and in shift hold -0.134 ns at the fast corner on
   38 endpoints inside the partitions, from the carrier side to the core side (such as
   u_reasm2/u_input.write_gray_q[1] to its synchronizer's first stage), where the core side's
-  clock arrives 0.567 ns after the carrier side's. Idle power had not ended on engine-route-13 at this status
-  (8.8% of the workload's on engine-route-07). The flat clock tree check last ran
+  clock arrives 0.567 ns after the carrier side's. Idle power passes: 7.9% of the workload's (22.34 of
+  282.48 mW, typical corner, final netlists with parasitics; idle-power-04). The flat clock tree check last ran
   on engine-route-11 (flat-08), where it passed in every mode and corner; it did not run on
   engine-route-13.
 
@@ -97,7 +97,7 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
 | Setup, slow corner with OCV, all modes | 0 ns | partition met, +0.093 ns (reasm-route-10); top -0.2845 ns on 4 endpoints inside the re-encapsulator (engine-route-13), -0.247 ns on 2 (engine-route-11); the top met at +0.060 ns on engine-route-07 | `signoff run` of reasm-route-10 (whole) and engine-route-13 (partial) at 93f2f1d and 2cf1a9e, of engine-route-11 at eb26739, of engine-route-07 at 5d5ff2e |
 | Hold, all corners and modes | 0 ns | partition met (+0.057 ns, reasm-route-10); top -0.023 ns in shift at the fast corner (engine-route-13), met at +0.044 ns on engine-route-11; flat over both levels -0.134 ns in shift at the fast corner inside the partitions (flat-09 on engine-route-13) | reasm-route-10, engine-route-13, engine-route-11, flat-09 |
 | Static IR drop per rail | 1.5% a level | partition 0.037% (reasm-route-10); top 0.177% (VDD), 0.124% (VSS) (engine-route-07); 0.13% (VDD), 0.15% (VSS) on engine-route-13 | `signoff run` of reasm-route-10, engine-route-07 and engine-route-13 |
-| Idle standard-cell power | at most 15% of workload | 8.8% on the final netlists with parasitics (24.91 of 282.98 mW) | idle-power-03 on engine-route-07 |
+| Idle standard-cell power | at most 15% of workload | 7.9% on the final netlists with parasitics (22.34 of 282.48 mW) | idle-power-04 on engine-route-13 |
 | Core skew | 0.6 ns | met: 0.595 ns slow, 0.473 ns typical, 0.370 ns fast, flat over both levels, the same in func_w, func_n and shift; engine-route-10 read 0.906 ns | flat-08 on engine-route-11 |
 | Insertion delay from the core clock port | 5.1 ns | 4.555 ns slow, 3.002 ns typical, 2.094 ns fast (func_w); 4.557 ns slow in func_n, 4.225 ns slow in shift (2.798 typical, 1.961 fast) | flat-08 on engine-route-11 |
 | Utilization at floorplan | 52% at each level | partition 52.3%, top's own area 52.1% | reasm-06, engine-07 |
