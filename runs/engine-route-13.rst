@@ -101,7 +101,7 @@ whole run of reasm-route-10 under the same tree) had not ended when this record 
          bench (21 items), macros, power (10 items), parasitics, corners, coverage, routing,
          ir (VDD 0.13%, VSS 0.15%), gatesim, clocks, constrained, exceptions, sdc
    OPEN  slack, electrical   as in the partial run
-   PASS  rtl, mutants (after this record's first version)
+   PASS  rtl, mutants
    not ended: drc, levels, record
 
 Own checks on this top with reasm-route-10 (``make -f scripts/signoff_checks.mk TREE=build
