@@ -134,18 +134,22 @@ $(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(BUILD)/eco.stamp
 	@test -f $@
 
 $(BUILD)/eco2.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/eco2.tcl $(SCRIPTS)/macro_pins.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/rebuffer_chains.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE),REPAIR_DONT_USE ECO2_SETUP_REPAIR_ARGS ECO2_SETUP_MARGIN ECO2_HOLD_MARGIN MACRO_INPUT_DISTANCE MACRO_INPUT_SLEW ECO2_MAX_SLEW ECO2_SLEW_MARGIN ECO_CAP_MARGIN FILL_CELLS ANTENNA_MARGIN)
+	$(call stamp,$(SCRIPTS)/eco2.tcl $(SCRIPTS)/eco_route.tcl constraints/$(LEVEL)/shift.sdc $(SCRIPTS)/macro_pins.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/rebuffer_chains.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE),REPAIR_DONT_USE ECO2_SETUP_REPAIR_ARGS ECO2_SETUP_MARGIN ECO2_HOLD_MARGIN MACRO_INPUT_DISTANCE MACRO_INPUT_SLEW ECO2_MAX_SLEW ECO2_SLEW_MARGIN ECO_CAP_MARGIN SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN)
 
+# Each later round in two sessions too: the functional repair, then the shift mode's hold repair
+# and the routing.
 $(BUILD)/11_eco2.odb: $(BUILD)/10_eco.odb $(BUILD)/eco2.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	rm -f $@
+	rm -f $@ $(BUILD)/11_eco2_placed.odb
 	$(OPENROAD) $(SCRIPTS)/eco2.tcl 2>&1 | tee $(BUILD)/logs/11_eco2.log
+	ECO_ROUND=2 $(OPENROAD) $(SCRIPTS)/eco_route.tcl 2>&1 | tee $(BUILD)/logs/11_eco2_route.log
 	@test -f $@
 
 $(BUILD)/12_eco3.odb: $(BUILD)/11_eco2.odb $(BUILD)/eco2.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	rm -f $@
+	rm -f $@ $(BUILD)/12_eco3_placed.odb
 	ECO_ROUND=3 $(OPENROAD) $(SCRIPTS)/eco2.tcl 2>&1 | tee $(BUILD)/logs/12_eco3.log
+	ECO_ROUND=3 $(OPENROAD) $(SCRIPTS)/eco_route.tcl 2>&1 | tee $(BUILD)/logs/12_eco3_route.log
 	@test -f $@
 
 # The routed partition's abstract, under a name of its own so that it can stand beside the placed

@@ -20,8 +20,13 @@ set_propagated_clock [all_clocks]
 # mux's scan side with its reset synchronizer, and each partition's scan_clk pin. The functional
 # clocks keep their trees. A chain grows one cell at a time while the side stays ahead of its
 # target at every corner; the hold pass then mends what is left.
+# One sg13g2_dlygate4sd3_1 was too coarse a step: on engine-route-13 it would have put u_reasm1's
+# scan_clk pin after its core_clk pin, so that pin kept no cell and stayed 0.279 ns ahead at the
+# fast corner (0.773 ns slow), u_reasm2's 0.313 ns; flat timing then read shift hold -0.134 ns
+# inside the partitions, from the carrier side to the core side (flat-09). A chain now takes
+# delay cells while they fit, then sg13g2_buf_2 cells, each some tens of ps, while those fit.
 set block [ord::get_db_block]
-set balance_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set balance_masters [lmap name {sg13g2_dlygate4sd3_1 sg13g2_buf_2} { [ord::get_db] findMaster $name }]
 
 proc clean_name {inst} { string map {\\ ""} [$inst getName] }
 proc net_loads {net} {
@@ -103,8 +108,8 @@ proc pin_times {name} {
   return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] scan_clk]
 }
 
-# A chain of count delay cells between the source net and the loads.
-proc build_chain {block master label source loads count x y} {
+# A chain of cells, one for each master in the list, between the source net and the loads.
+proc build_chain {block masters label source loads x y} {
   foreach iterm $loads {
     $iterm disconnect
   }
@@ -113,7 +118,8 @@ proc build_chain {block master label source loads count x y} {
     odb::dbNet_destroy [$block findNet scan_balance_${label}_net_$index]
   }
   set from $source
-  for {set index 0} {$index < $count} {incr index} {
+  set index 0
+  foreach master $masters {
     set cell [odb::dbInst_create $block $master scan_balance_${label}_$index]
     set to [odb::dbNet_create $block scan_balance_${label}_net_$index]
     $to setSigType CLOCK
@@ -122,34 +128,39 @@ proc build_chain {block master label source loads count x y} {
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     set from $to
+    incr index
   }
   foreach iterm $loads {
     $iterm connect $from
   }
 }
 
-# Grows a chain while the side's arrival stays at or below its target at every corner. The
-# arguments are scripts, since the targets move little but are read again after every change.
-proc balance_side {block master label loads x y target_script lead_script} {
+# Grows a chain while the side's arrival stays at or below its target at every corner: first with
+# the first master, then with each finer one. The arguments are scripts, since the targets move
+# little but are read again after every change.
+proc balance_side {block masters label loads x y target_script lead_script} {
   set source [[lindex $loads 0] getNet]
-  set count 0
-  while {$count < 24} {
-    build_chain $block $master $label $source $loads [expr {$count + 1}] $x $y
-    estimate_parasitics -placement
-    set target [uplevel #0 $target_script]
-    set lead [uplevel #0 $lead_script]
-    set over 0
-    dict for {corner time} $lead {
-      if {$time > [dict get $target $corner]} { set over 1 }
+  set chain {}
+  foreach master $masters {
+    while {[llength $chain] < 24} {
+      build_chain $block [concat $chain [list $master]] $label $source $loads $x $y
+      estimate_parasitics -placement
+      set target [uplevel #0 $target_script]
+      set lead [uplevel #0 $lead_script]
+      set over 0
+      dict for {corner time} $lead {
+        if {$time > [dict get $target $corner]} { set over 1 }
+      }
+      if {$over} break
+      lappend chain $master
     }
-    if {$over} break
-    incr count
   }
-  build_chain $block $master $label $source $loads $count $x $y
+  build_chain $block $chain $label $source $loads $x $y
   estimate_parasitics -placement
   set target [uplevel #0 $target_script]
   set lead [uplevel #0 $lead_script]
-  puts [format "Scan clock balance %-8s %2d delay cells, %s" $label $count \
+  set counts [lmap master $masters { format "%d %s" [llength [lsearch -all -exact $chain $master]] [$master getName] }]
+  puts [format "Scan clock balance %-8s %s, %s" $label [join $counts " and "] \
     [join [lmap corner [dict keys $lead] { format "%s %.3f ns to %.3f" $corner \
       [expr {[dict get $lead $corner] * 1e9}] [expr {[dict get $target $corner] * 1e9}] }] ", "]]
 }
@@ -166,7 +177,7 @@ puts "Scan clock balance: [llength $::core_registers] core and [llength $::apb_r
 set apb_loads [scan_loads $scan_root {u_clocks.u_apb_test_mux.* u_clocks.u_apb_scan_rst_sync.*}]
 if {[llength $apb_loads] < 2} { error "shift balance: the APB test mux's scan side has [llength $apb_loads] loads" }
 set box [[[lindex $apb_loads 0] getInst] getBBox]
-balance_side $block $balance_master apb $apb_loads [$box xMin] [$box yMin] {
+balance_side $block $balance_masters apb $apb_loads [$box xMin] [$box yMin] {
   set arrival [scan_arrivals]
   dict create slow [mean_at $::core_registers $arrival slow] fast [mean_at $::core_registers $arrival fast]
 } {
@@ -180,7 +191,7 @@ foreach inst [$block getInsts] {
   set name [clean_name $inst]
   set pin [$inst findITerm scan_clk]
   set box [$pin getBBox]
-  balance_side $block $balance_master $name [list $pin] [$box xMin] [expr {[$box yMin] - 20000}] \
+  balance_side $block $balance_masters $name [list $pin] [$box xMin] [expr {[$box yMin] - 20000}] \
     [list pin_times $name/core_clk] [list pin_times $name/scan_clk]
 }
 

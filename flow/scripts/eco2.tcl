@@ -11,10 +11,13 @@
 # ECO_ROUND = 3 runs the same round once more on the second round's database (12_eco3.odb): the
 # second round's own repairs are timed on estimates until they are routed, and on the partition
 # they moved its worst path by 0.37 ns (reasm-route-08).
+# As in the first round, this session writes the placed database with the changed nets' global
+# routes (11_eco2_placed.odb or 12_eco3_placed.odb), and eco_route.tcl with the same ECO_ROUND
+# repairs hold in the shift mode and routes it.
 set ::clock_tree_built 1
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 2}]
 set input $::env(BUILD)/[dict get {2 10_eco.odb 3 11_eco2.odb} $round]
-set output $::env(BUILD)/[dict get {2 11_eco2.odb 3 12_eco3.odb} $round]
+set output $::env(BUILD)/[dict get {2 11_eco2_placed.odb 3 12_eco3_placed.odb} $round]
 source flow/scripts/load.tcl
 source flow/scripts/via_resistance.tcl
 source flow/scripts/clock_report.tcl
@@ -105,39 +108,19 @@ foreach entry $placed {
 }
 global_connect
 
-# Every signal wire goes, and the router connects the nets again within their global routes, as in
-# the first round. With only the changed nets and those on the SRAMs', partitions' and die's pins
-# routed again, the router rejected its own off-grid accesses to those pins in the kept wires
-# (DRT-1010), and once those went too it found 950,231 violations after its first pass on
-# engine-route-08's top, and 296,978 at 60% of the first pass on the partition.
+# The changed nets get global routes, which the routing session keeps for the nets that it does not
+# change; their old wires stay until then. With only the changed nets and those on the SRAMs',
+# partitions' and die's pins routed again, the router rejected its own off-grid accesses to those
+# pins in the kept wires (DRT-1010), and once those went too it found 950,231 violations after its
+# first pass on engine-route-08's top, and 296,978 at 60% of the first pass on the partition: the
+# routing session redraws every wire.
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   if {!([dict exists $before [$net getName]] && [dict get $before [$net getName]] eq [net_pins $net])} {
     incr changed
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
 }
 puts "ECO round $round: $changed nets changed"
-global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/eco${round}_congestion.rpt
-
-# DETAILED ROUTE, ANTENNAS AND FILL
-set violations $::env(BUILD)/reports/eco${round}_drc.rpt
-detailed_route -output_drc $violations -verbose 1
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_route -output_drc $violations -verbose 1
-  incr rounds
-}
-check_antennas -report_file $::env(BUILD)/reports/eco${round}_antennas.txt
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-if {![design_is_routed]} {
-  error "unrouted nets remain after the ECO's second round"
-}
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/eco${round}_congestion_func.rpt
 write_db $output

@@ -4,14 +4,20 @@
 # parasitics, and on the routed layout the partition missed shift hold by 0.204 ns and the top by
 # 0.732 ns at sign-off (reasm-route-04, engine-route-01). The nets that the functional repair
 # changed carry their old wires into this session's extraction; every wire is redrawn after it.
+# The later ECO rounds end the same way (eco2.tcl): the top's second round, which had no shift
+# pass, left shift hold at -0.023 ns (engine-route-13). ECO_ROUND names the round: 1 (the
+# default, the ECO stage), 2 or 3.
 set ::clock_tree_built 1
-set input $::env(BUILD)/10_eco_placed.odb
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set stem [dict get {1 10_eco 2 11_eco2 3 12_eco3} $round]
+set tag [dict get {1 eco 2 eco2 3 eco3} $round]
+set input $::env(BUILD)/${stem}_placed.odb
 set mode shift
 source flow/scripts/load.tcl
 source flow/scripts/via_resistance.tcl
 set_propagated_clock [all_clocks]
 
-set spef $::env(BUILD)/eco_shift.spef
+set spef $::env(BUILD)/${tag}_shift.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_corner_spef $spef
@@ -57,10 +63,10 @@ foreach net [[ord::get_db_block] getNets] {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/${tag}_congestion.rpt
 
 # DETAILED ROUTE, ANTENNAS AND FILL
-set violations $::env(BUILD)/reports/eco_drc.rpt
+set violations $::env(BUILD)/reports/${tag}_drc.rpt
 detailed_route -output_drc $violations -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
@@ -68,11 +74,11 @@ while {[check_antennas] && $rounds < 3} {
   detailed_route -output_drc $violations -verbose 1
   incr rounds
 }
-check_antennas -report_file $::env(BUILD)/reports/eco_antennas.txt
+check_antennas -report_file $::env(BUILD)/reports/${tag}_antennas.txt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 if {![design_is_routed]} {
-  error "unrouted nets remain after the ECO"
+  error "unrouted nets remain after the ECO round $round"
 }
-write_db $::env(BUILD)/10_eco.odb
+write_db $::env(BUILD)/${stem}.odb
