@@ -110,6 +110,10 @@ export ECO2_MAX_SLEW ?= 1.0
 export ECO2_SLEW_MARGIN ?= 10
 # ECO_THIRD_ROUND = 1 runs the second round's script once more on its database (12_eco3.odb).
 ECO_THIRD_ROUND ?= 0
+# In the rounds listed here (2, 3), each net on a failing path whose driver's slew exceeds
+# SLOW_DRIVER_SLEW (ns) gets a buffer beside the driver before the setup repair (slow_drivers.tcl).
+export SLOW_DRIVER_ROUNDS ?=
+export SLOW_DRIVER_SLEW ?= 0.8
 # ECO = 0 takes the routed database as it is.
 ECO ?= 1
 ifeq ($(ECO),1)
@@ -134,7 +138,7 @@ $(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(BUILD)/eco.stamp
 	@test -f $@
 
 $(BUILD)/eco2.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/eco2.tcl $(SCRIPTS)/eco_route.tcl constraints/$(LEVEL)/shift.sdc $(SCRIPTS)/macro_pins.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/rebuffer_chains.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE),REPAIR_DONT_USE ECO2_SETUP_REPAIR_ARGS ECO2_SETUP_MARGIN ECO2_HOLD_MARGIN MACRO_INPUT_DISTANCE MACRO_INPUT_SLEW ECO2_MAX_SLEW ECO2_SLEW_MARGIN ECO_CAP_MARGIN SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN)
+	$(call stamp,$(SCRIPTS)/eco2.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/slow_drivers.tcl constraints/$(LEVEL)/shift.sdc $(SCRIPTS)/macro_pins.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/rebuffer_chains.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE),REPAIR_DONT_USE ECO2_SETUP_REPAIR_ARGS ECO2_SETUP_MARGIN ECO2_HOLD_MARGIN MACRO_INPUT_DISTANCE MACRO_INPUT_SLEW ECO2_MAX_SLEW ECO2_SLEW_MARGIN ECO_CAP_MARGIN SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN SLOW_DRIVER_ROUNDS SLOW_DRIVER_SLEW)
 
 # Each later round in two sessions too: the functional repair, then the shift mode's hold repair
 # and the routing.
@@ -145,7 +149,10 @@ $(BUILD)/11_eco2.odb: $(BUILD)/10_eco.odb $(BUILD)/eco2.stamp
 	ECO_ROUND=2 $(OPENROAD) $(SCRIPTS)/eco_route.tcl 2>&1 | tee $(BUILD)/logs/11_eco2_route.log
 	@test -f $@
 
-$(BUILD)/12_eco3.odb: $(BUILD)/11_eco2.odb $(BUILD)/eco2.stamp
+$(BUILD)/eco3.stamp: FORCE
+	$(call stamp,$(SCRIPTS)/eco2.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/slow_drivers.tcl constraints/$(LEVEL)/shift.sdc $(SCRIPTS)/macro_pins.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/rebuffer_chains.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE),REPAIR_DONT_USE ECO2_SETUP_REPAIR_ARGS ECO2_SETUP_MARGIN ECO2_HOLD_MARGIN MACRO_INPUT_DISTANCE MACRO_INPUT_SLEW ECO2_MAX_SLEW ECO2_SLEW_MARGIN ECO_CAP_MARGIN SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN SLOW_DRIVER_ROUNDS SLOW_DRIVER_SLEW)
+
+$(BUILD)/12_eco3.odb: $(BUILD)/11_eco2.odb $(BUILD)/eco3.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	rm -f $@ $(BUILD)/12_eco3_placed.odb
 	ECO_ROUND=3 $(OPENROAD) $(SCRIPTS)/eco2.tcl 2>&1 | tee $(BUILD)/logs/12_eco3.log

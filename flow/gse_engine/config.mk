@@ -119,6 +119,15 @@ export CLOCK_BALANCE_SKEW = 0.5
 # whose nets it times on estimates, and the top has no third round to time them routed.
 export ECO2_MAX_SLEW = 1.5
 
+# A third round, whose setup repair first buffers the slow drivers of the failing paths
+# (flow/scripts/slow_drivers.tcl): after the second round of engine-route-15 the one failing path
+# (-0.049 ns) ran through _51126_ and _77384_ above, and a buffer beside each of them read
+# +0.200 ns on that round's database with the new nets estimated. A third round that repaired
+# with buffering alone removed the 28 rebuffer cells that it had strung in chains and stopped at
+# -0.148 ns on its own figures (engine-route-15's first third round, stopped).
+export ECO_THIRD_ROUND = 1
+export SLOW_DRIVER_ROUNDS = 3
+
 # GLOBAL ROUTE
 # The partition's adjustments left 1,179 gcells of overflow at the top, 817 of them on Metal5 and
 # 300 on Metal3, with TopMetal1 at 3.7% of its room. The top keeps less room for the detailed

@@ -71,6 +71,15 @@ if {[buffer_far_macro_inputs $::env(MACRO_INPUT_DISTANCE) sg13g2_buf_4 $::env(MA
 }
 set_max_transition $::env(ECO2_MAX_SLEW) [current_design]
 repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO2_SLEW_MARGIN)
+# In the rounds that SLOW_DRIVER_ROUNDS names, the slow drivers of failing paths get a buffer
+# beside them ahead of the setup repair (slow_drivers.tcl).
+if {[info exists ::env(SLOW_DRIVER_ROUNDS)] && $round in $::env(SLOW_DRIVER_ROUNDS)} {
+  source flow/scripts/slow_drivers.tcl
+  if {[buffer_slow_drivers $::env(ECO2_SETUP_MARGIN) $::env(SLOW_DRIVER_SLEW) sg13g2_buf_8 eco${round}_slow_driver]} {
+    estimate_parasitics -placement
+    read_corner_spef $spef
+  }
+}
 repair_timing -setup -setup_margin $::env(ECO2_SETUP_MARGIN) -repair_tns 100 {*}$::env(ECO2_SETUP_REPAIR_ARGS)
 # A setup repair that may buffer can string rebuffer cells in series on one net: on the top of
 # engine-route-13 it put 20 sg13g2_buf_2 (rebuffer33880 to rebuffer33899) behind _45572_ inside
