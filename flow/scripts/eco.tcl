@@ -47,7 +47,12 @@ if {$macro_cells} {
   read_corner_spef $spef
 }
 source flow/scripts/hold_cells.tcl
-remove_critical_delay_cells $::env(ECO_SETUP_MARGIN)
+if {[remove_critical_delay_cells $::env(ECO_SETUP_MARGIN)]} {
+  # The resized cells' nets are estimated again, as the SRAM pins' above; without this the
+  # electrical repair stopped with EST-0104 (inconsistent parasitics state).
+  estimate_parasitics -placement
+  read_corner_spef $spef
+}
 repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$::env(SETUP_REPAIR_ARGS)
 repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
