@@ -61,7 +61,7 @@ again at 2f30508, and other results name the run that gave them.
      - high
      - ``core_clk_out`` forwards the rate-muxed clock, so the router and the modulator pause
        with the engine.
-     - ``switch`` passes with the router and modulator models on ``core_clk_out``. ``core_clk_out`` is a generated clock in func_w and func_n. In shift the functional clocks are held low ahead of the rate mux, so ``core_clk_out`` is constant and carries no clock to time. Its insertion on the routed top, 0.966 ns (func_w) and 0.968 ns (func_n) at the slow corner, is in the integration notes (engine-route-13, ``scripts/clock_out_latency.tcl``; 1.122 ns on engine-route-10, 1.684 ns and 1.941 ns on engine-route-07, before the clock root lost the tree buffers ahead of the muxes)
+     - ``switch`` passes with the router and modulator models on ``core_clk_out``. ``core_clk_out`` is a generated clock in func_w and func_n. In shift the functional clocks are held low ahead of the rate mux, so ``core_clk_out`` is constant and carries no clock to time. Its insertion on the routed top, 0.959 ns in func_w and func_n at the slow corner, is in the integration notes (engine-route-17, ``scripts/clock_out_latency.tcl``; 0.966 ns on engine-route-13, 1.122 ns on engine-route-10, 1.684 ns and 1.941 ns on engine-route-07, before the clock root lost the tree buffers ahead of the muxes)
    * - R7
      - A fixed write rotation needs a phase counter in each partition. A partition that wakes
        from its idle gate, or leaves a core reset one cycle apart, writes into the wrong bank.

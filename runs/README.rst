@@ -48,6 +48,9 @@ engine-route-11  gse_engine  eb26739  routed, ECO 2, GDS  -0.247    -0.442    +0
 engine-route-12  gse_engine  ba8515c  detailed route      -0.229    -0.271    -0.109     0         not routed  not read
 engine-route-13  gse_engine  2cf1a9e  routed, ECO 2, GDS  -0.2845   -0.742    -0.023     0         not run     not read
 engine-route-14  gse_engine  4673565  ECO 3, routing      -0.28     not read  +0.03      not read  not routed  not read
+engine-route-15  gse_engine  3aeb6d6  routed, ECO 2, GDS  -0.0490   -0.049    +0.055     0         0           1,312,630
+engine-route-16  gse_engine  c84ea7d  routed, ECO 2, GDS  +0.006    0.000     -0.071     0         not run     not read
+engine-route-17  gse_engine  4224c0f  routed, ECO 3, GDS  +0.1986   0.000     -0.0105    0         not read    not read
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -119,6 +122,19 @@ for slew; its buffering setup repair stopped at -0.135 ns, the removal of rebuff
 out 30 rebuffer cells, and the pass without buffering stopped at -0.025 ns on its figures, with
 175 nets changed. It was stopped in the second pass of its detailed route to leave the cores to
 engine-route-13's whole sign-off run at the end of the session, and has no record beyond this.
+engine-route-15 rebuilt the ECO on engine-route-13's routed top (first round at 62fd49f, second
+at 3aeb6d6 with its shift pass, 6 threads); its figures are a whole ``signoff run``'s, whose only
+misses were setup and two pending rows that no longer failed (``engine-route-15.rst``).
+engine-route-16 rebuilt the top from the tree stage with the finer shift balance of 3aeb6d6 (6
+threads). Its first round stopped twice: with GRT-0703 when ``remove_buffers`` took out the one
+delay cell on a critical path inside the incremental global route (fixed in 2f76126, which
+resizes it to a buffer), and with EST-0104 right after that resize (fixed in c84ea7d, which
+estimates again); it then ran two rounds (``ECO_THIRD_ROUND=0`` on the
+command line, since the third round of 4224c0f would not have ended in the session). Its
+figures are the flow's final report (func_w); no sign-off run was made on it. Its flat timing in
+shift (flat-11) is the test of the finer balance.
+engine-route-17 ran the third round of 4224c0f on engine-route-15's second-round database, in a
+copy of its tree; its figures are a whole ``signoff run``'s (``engine-route-17.rst``).
 ``engine-tree-01.rst`` records the trials of the top's clock tree, which stopped after the tree.
 
 ``floorplan-check.rst`` records the floorplan check and the CI placement run failing on bad
@@ -159,6 +175,18 @@ idle-power-04  both        2cf1a9e  final with parasitics            idle 22.34 
 flat-09        both        2cf1a9e  final (engine-route-13)          flat timing fails: func_w setup -0.284 ns;
                                                                      shift hold -0.134 ns fast inside the
                                                                      partitions; clock tree not run
+xcheck-06      both        4224c0f  final (engine-route-17)          no unknown control output after reset
+scan-sim-06    both        4224c0f  final (engine-route-17)          all 20 chains intact
+flat-10        both        4224c0f  final (engine-route-17)          flat timing fails: setup met (+0.103 ns);
+                                                                     hold -0.011 ns fast in func_w and func_n
+                                                                     (the top's SRAM input); shift hold
+                                                                     -0.146 ns fast inside the partitions;
+                                                                     clock tree fails on skew, 0.608 ns slow
+flat-11        both        c84ea7d  final (engine-route-16)          flat timing, shift only, fails: hold
+                                                                     -0.071 ns fast (the top's SRAM inputs);
+                                                                     inside the partitions +0.091 ns
+                                                                     (u_reasm1, u_reasm2) to -0.027 ns
+                                                                     (u_reasm0)
 =============  ==========  =======  ===============================  ==========================================
 
 The records of xcheck-01, scan-sim-01 and idle-power-01 each show their check failing on a bad

@@ -10,9 +10,9 @@ each) stand in a row along the north edge, and the top level (`gse_engine`) with
 buffer, router interface, beam queues, re-encapsulator and APB registers fills the band beneath.
 The design holds 20 SRAMs of the kit.
 
-![Routed top level](runs/engine-route-13_final.png)
+![Routed top level](runs/engine-route-17_final.png)
 
-The picture is the routed top level of run engine-route-13: the four
+The picture is the routed top level of run engine-route-17: the four
 partitions' abstracts along the north edge, the top's logic in the band beneath and the
 packet-buffer banks on the south edge. The routed partition of reasm-route-04 is in
 `runs/gse_reasm_routed.png`.
@@ -38,8 +38,9 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
   its timing then equals sign-off's (eco-trial-01). The ECO stage repairs the functional mode,
   then the shift mode's hold, and routes every net again within its global route; a second round
   repairs slew (every net to 1.0 ns at the partition, 1.5 ns at the top, each library limit less
-  10%), setup and hold once more on that routed layout's own extraction and routes again
-  (eco-trial-02), and the partition runs that round a third time. In the first round the top's
+  10%), setup and hold once more on that routed layout's own extraction, and like the first
+  round repairs the shift mode's hold before it routes again (eco-trial-02; the shift pass in the
+  later rounds since 3aeb6d6), and the partition runs that round a third time. In the first round the top's
   clock tree is balanced once more on the routed extraction (`flow/gse_engine/eco_clock.tcl`),
   SRAM constant inputs get tie cells beside their pins, SRAM inputs that are far from their
   driver or slow get a buffer beside the pin, and delay cells on paths with less than 0.5 ns of
@@ -57,34 +58,35 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
   against 0.595 ns of slew; reasm-route-07 (the partition under the top of engine-route-10 and
   -11) missed setup by 0.183 ns; reasm-route-08 tried the second round's slew repair alone and
   missed by 0.356 ns.
-- **Top** (engine-route-13: the synthesis and placement of engine-route-07 rebuilt from the tree
-  stage on reasm-route-10, with a setup repair that may buffer in the ECO's second round; partial
-  `signoff run`): parasitics, corners, clocks, constraints, exceptions and SDC pass; setup misses by 0.2845 ns on 4 endpoints inside
-  the re-encapsulator, through 20 buffers in series that the second round's repair strung on one
-  net; hold misses by 0.023 ns in shift at the fast corner on 4 endpoints; one packet-buffer data
-  input reads 0.766 ns against 0.595 ns of slew, behind an SRAM input buffer that the ECO placed
-  beside the macro's far end (`runs/engine-route-13.rst`). Both faults are fixed in the flow
-  (4673565, 62fd49f) and have not yet run in a build.
-  Its whole `signoff run` (8 threads), unfinished at this status, had passed design, size,
-  structure, placement, grid, antenna, equivalence, crossings, LVS, the bench on the final
-  netlist (21 items), coverage, macros, power, routing, IR drop (0.13% VDD, 0.15% VSS), gate-level
-  simulation, clocks, constraints, exceptions and SDC, with slack and electrical open as above;
-  the RTL comparison and mutants passed later; DRC, levels and record had not ended.
-  engine-route-11 (on reasm-route-07, partial run) is the best top so far: equivalence and the
-  clock checks pass, hold meets (+0.044 ns), setup misses by 0.247 ns on 2 endpoints, and one data
-  input reads 0.596 ns against 0.595 ns. The last whole top run before these, engine-route-07
-  (5d5ff2e, from a clean checkout), passed 22 checks, among them LVS, DRC, antenna, crossings,
-  the bench on the final netlist, power (259.5 mW) and IR drop (VDD 0.177%, VSS 0.124%).
-- **Own checks** on engine-route-13 with reasm-route-10 (flat-09, xcheck-05, scan-sim-05, idle-power-04): the
-  four-state check passes on the final netlists; the scan shift simulation passes (20 chains, 3,420 shift cycles);
-  flat timing fails: func_w setup -0.284 ns at the slow corner (the top's own miss above), hold
-  met in func_w and func_n (+0.027 ns fast), and in shift hold -0.134 ns at the fast corner on
-  38 endpoints inside the partitions, from the carrier side to the core side (such as
-  u_reasm2/u_input.write_gray_q[1] to its synchronizer's first stage), where the core side's
-  clock arrives 0.567 ns after the carrier side's. Idle power passes: 7.9% of the workload's (22.34 of
-  282.48 mW, typical corner, final netlists with parasitics; idle-power-04). The flat clock tree check last ran
-  on engine-route-11 (flat-08), where it passed in every mode and corner; it did not run on
-  engine-route-13.
+- **Top** (engine-route-17: the top of engine-route-13 up to its detailed route, with the ECO
+  rebuilt: the first round at 62fd49f, whose SRAM input buffers and tie cells now stand beside
+  their pins; the second at 3aeb6d6, with a shift-mode hold pass; a third at 4224c0f, which
+  buffers the slow drivers of failing paths; whole `signoff run`, `runs/engine-route-17.rst`):
+  setup met in every mode and corner (+0.1986 ns, an SRAM read path), every slew, capacitance and
+  fanout item passes, and hold misses by 0.0105 ns at the fast corner on one endpoint in every
+  mode, a packet-buffer SRAM data input (`u_store.u_pktbuf.g_bank[2]`'s `A_DIN[62]`) whose capture
+  clock the last round's reroute moved after the round had repaired it to its 0.03 ns margin.
+  The checks that had ended when this status was written: design, size, structure, placement, grid,
+  equivalence, crossings, antenna, coverage, LVS, the bench on the final netlist (21 items),
+  parasitics, electrical, corners, exceptions, clocks, constraints, SDC, routing and macros pass;
+  slack is open as above. engine-route-15 (the same top after the second round) had a whole run
+  that ended: 26 checks pass, DRC and levels among them, setup misses by 0.049 ns on 1 endpoint
+  and hold meets (+0.055 ns); its electrical and levels lines failed only on pending rows that no
+  longer failed (`runs/engine-route-15.rst`). The top's tree stage still has the coarse shift
+  balance of 93f2f1d; engine-route-16, rebuilt from the tree stage with the finer balance of
+  3aeb6d6 and two rounds, is recorded in the runs table.
+- **Own checks** on engine-route-17 with reasm-route-10 (flat-10, xcheck-06, scan-sim-06): the
+  four-state check passes on the final netlists; the scan shift simulation passes on all 20
+  chains; flat timing fails: setup met in every mode (+0.103 ns at the slow corner, inside the
+  partitions), hold -0.011 ns at the fast corner in func_w and func_n (the top's SRAM input
+  above), and in shift hold -0.146 ns at the fast corner (73 endpoints in all, the SRAM input
+  among them), the worst inside the partitions from the carrier side to the core side
+  (`u_reasm2/u_input.write_gray_q[1]` to its synchronizer's first stage), where a partition's
+  scan_clk pin leads its core_clk pin by up to 0.31 ns under the coarse balance. The flat clock tree check fails by 8 ps: core
+  skew 0.608 ns at the slow corner in every mode (earliest `u_reencap.evt_reencap[1]` at
+  3.942 ns, latest a partition register at 4.550 ns), 0.453 ns typical and 0.352 ns fast;
+  insertion 4.550 ns slow (limit 5.1). Idle power was last measured on engine-route-13: 7.9% of
+  the workload's (22.34 of 282.48 mW, idle-power-04); it did not run on engine-route-17.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -94,12 +96,12 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
 | Header to context decision | 6 core cycles | 5 cycles, RTL assertion on every lookup | bench, d33ef65 |
 | CRC-32 update of a 64-bit word | 1 cycle | one-cycle unit, RTL assertion against a byte-serial reference | bench, d33ef65 |
 | Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.3% | signoff coverage on 2f30508 (top) and in the partition's run of engine-route-07's tree |
-| Setup, slow corner with OCV, all modes | 0 ns | partition met, +0.093 ns (reasm-route-10); top -0.2845 ns on 4 endpoints inside the re-encapsulator (engine-route-13), -0.247 ns on 2 (engine-route-11); the top met at +0.060 ns on engine-route-07 | `signoff run` of reasm-route-10 (whole) and engine-route-13 (partial) at 93f2f1d and 2cf1a9e, of engine-route-11 at eb26739, of engine-route-07 at 5d5ff2e |
-| Hold, all corners and modes | 0 ns | partition met (+0.057 ns, reasm-route-10); top -0.023 ns in shift at the fast corner (engine-route-13), met at +0.044 ns on engine-route-11; flat over both levels -0.134 ns in shift at the fast corner inside the partitions (flat-09 on engine-route-13) | reasm-route-10, engine-route-13, engine-route-11, flat-09 |
-| Static IR drop per rail | 1.5% a level | partition 0.037% (reasm-route-10); top 0.177% (VDD), 0.124% (VSS) (engine-route-07); 0.13% (VDD), 0.15% (VSS) on engine-route-13 | `signoff run` of reasm-route-10, engine-route-07 and engine-route-13 |
+| Setup, slow corner with OCV, all modes | 0 ns | partition met, +0.093 ns (reasm-route-10); top met, +0.1986 ns (engine-route-17); -0.049 ns on 1 endpoint on engine-route-15, -0.2845 ns on 4 on engine-route-13; flat over both levels +0.103 ns (flat-10) | `signoff run` of reasm-route-10 (whole, ba8515c), engine-route-17 (whole, ECO at 62fd49f, 3aeb6d6 and 4224c0f) and engine-route-15 (whole) |
+| Hold, all corners and modes | 0 ns | partition met (+0.057 ns, reasm-route-10); top -0.0105 ns at the fast corner on 1 endpoint in every mode, an SRAM data input (engine-route-17), met at +0.055 ns on engine-route-15; flat over both levels -0.146 ns in shift at the fast corner inside the partitions (flat-10 on engine-route-17) | reasm-route-10, engine-route-17, engine-route-15, flat-10 |
+| Static IR drop per rail | 1.5% a level | partition 0.037% (reasm-route-10); top 0.13% (VDD), 0.15% (VSS) (engine-route-15) | `signoff run` of reasm-route-10 and engine-route-15 |
 | Idle standard-cell power | at most 15% of workload | 7.9% on the final netlists with parasitics (22.34 of 282.48 mW) | idle-power-04 on engine-route-13 |
-| Core skew | 0.6 ns | met: 0.595 ns slow, 0.473 ns typical, 0.370 ns fast, flat over both levels, the same in func_w, func_n and shift; engine-route-10 read 0.906 ns | flat-08 on engine-route-11 |
-| Insertion delay from the core clock port | 5.1 ns | 4.555 ns slow, 3.002 ns typical, 2.094 ns fast (func_w); 4.557 ns slow in func_n, 4.225 ns slow in shift (2.798 typical, 1.961 fast) | flat-08 on engine-route-11 |
+| Core skew | 0.6 ns | missed by 8 ps: 0.608 ns slow in func_w, func_n and shift, 0.453 ns typical, 0.352 ns fast, flat over both levels (engine-route-17); 0.595 ns slow on engine-route-11 | flat-10 on engine-route-17, flat-08 on engine-route-11 |
+| Insertion delay from the core clock port | 5.1 ns | 4.550 ns slow, 2.968 ns typical, 2.065 ns fast (func_w); 4.551 ns slow in func_n, 4.232 ns slow in shift (2.774 typical, 1.943 fast) | flat-10 on engine-route-17 |
 | Utilization at floorplan | 52% at each level | partition 52.3%, top's own area 52.1% | reasm-06, engine-07 |
 | Channels between partitions | under 30 um | 24.96 um | targets check on engine-route-07 |
 
