@@ -50,7 +50,7 @@ engine-route-13  gse_engine  2cf1a9e  routed, ECO 2, GDS  -0.2845   -0.742    -0
 engine-route-14  gse_engine  4673565  ECO 3, routing      -0.28     not read  +0.03      not read  not routed  not read
 engine-route-15  gse_engine  3aeb6d6  routed, ECO 2, GDS  -0.0490   -0.049    +0.055     0         0           1,312,630
 engine-route-16  gse_engine  c84ea7d  routed, ECO 2, GDS  +0.006    0.000     -0.071     0         not run     not read
-engine-route-17  gse_engine  4224c0f  routed, ECO 3, GDS  +0.1986   0.000     -0.0105    0         not read    not read
+engine-route-17  gse_engine  4224c0f  routed, ECO 3, GDS  +0.1986   0.000     -0.0105    0         0           1,313,580
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after

@@ -34,17 +34,22 @@ first round's margin became 0.12 ns for that reason); the later rounds keep 0.03
 Sign-off (whole)
 ----------------
 
-``signoff run signoff/gse_engine.toml`` (8 threads), with the partition's whole run of
-reasm-route-10 under the same tree and the pending rows of this record's commit. The checks that
-had ended when this record was first written:
+``signoff run signoff/gse_engine.toml --record`` (8 threads), with the partition's whole run of
+reasm-route-10 under the same tree and the pending rows of dd1d22f. 93 minutes; it wrote the top's
+rows of ``runs/signoff.csv``.
 
 .. code-block:: text
 
    PASS  design, size, structure, placement, equiv, grid, crossings, antenna, coverage, lvs,
          bench (21 items), parasitics, electrical, corners, exceptions, clocks, constrained, sdc,
-         routing, macros, gatesim, power
+         routing, macros, gatesim, power (258.52 mW with each partition at its own run's
+         43.1 mW), ir (VDD 0.13%, VSS 0.15%), rtl, mutants, drc, levels, goals
    OPEN  slack        hold -0.0105 ns at the fast corner in func_w, func_n and shift,
                       u_store.u_pktbuf.bank_data_q[190] to g_bank[2]'s SRAM A_DIN[62], 1 endpoint
+   SIGNOFF OPEN gse_engine (not signed off): 28 passed; open: slack; not applicable: lock,
+   frozen, rebuilt, faults, record
+
+``lock`` is not applicable in the copied tree; the lock and design checks pass in the repository.
 
 Worst path per mode and corner, in ns:
 

@@ -66,10 +66,12 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
   fanout item passes, and hold misses by 0.0105 ns at the fast corner on one endpoint in every
   mode, a packet-buffer SRAM data input (`u_store.u_pktbuf.g_bank[2]`'s `A_DIN[62]`) whose capture
   clock the last round's reroute moved after the round had repaired it to its 0.03 ns margin.
-  The checks that had ended when this status was written: design, size, structure, placement, grid,
-  equivalence, crossings, antenna, coverage, LVS, the bench on the final netlist (21 items),
-  parasitics, electrical, corners, exceptions, clocks, constraints, SDC, routing and macros pass;
-  slack is open as above. engine-route-15 (the same top after the second round) had a whole run
+  The run ends in SIGNOFF OPEN with 28 checks passed, slack the only open one: design, size,
+  structure, placement, grid, equivalence, crossings, antenna, coverage, LVS, DRC, the bench on
+  the final netlist (21 items), parasitics, electrical, corners, exceptions, clocks, constraints,
+  SDC, routing, macros, gate-level simulation, power (258.52 mW), IR drop (0.13% VDD, 0.15% VSS),
+  the RTL comparison, mutants and levels pass. The run was in a copied build tree, where `lock`
+  is not applicable. engine-route-15 (the same top after the second round) had a whole run
   that ended: 26 checks pass, DRC and levels among them, setup misses by 0.049 ns on 1 endpoint
   and hold meets (+0.055 ns); its electrical and levels lines failed only on pending rows that no
   longer failed (`runs/engine-route-15.rst`). The top's tree stage still has the coarse shift
@@ -98,7 +100,7 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
 | Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.3% | signoff coverage on 2f30508 (top) and in the partition's run of engine-route-07's tree |
 | Setup, slow corner with OCV, all modes | 0 ns | partition met, +0.093 ns (reasm-route-10); top met, +0.1986 ns (engine-route-17); -0.049 ns on 1 endpoint on engine-route-15, -0.2845 ns on 4 on engine-route-13; flat over both levels +0.103 ns (flat-10) | `signoff run` of reasm-route-10 (whole, ba8515c), engine-route-17 (whole, ECO at 62fd49f, 3aeb6d6 and 4224c0f) and engine-route-15 (whole) |
 | Hold, all corners and modes | 0 ns | partition met (+0.057 ns, reasm-route-10); top -0.0105 ns at the fast corner on 1 endpoint in every mode, an SRAM data input (engine-route-17), met at +0.055 ns on engine-route-15; flat over both levels -0.146 ns in shift at the fast corner inside the partitions (flat-10 on engine-route-17) | reasm-route-10, engine-route-17, engine-route-15, flat-10 |
-| Static IR drop per rail | 1.5% a level | partition 0.037% (reasm-route-10); top 0.13% (VDD), 0.15% (VSS) (engine-route-15) | `signoff run` of reasm-route-10 and engine-route-15 |
+| Static IR drop per rail | 1.5% a level | partition 0.037% (reasm-route-10); top 0.13% (VDD), 0.15% (VSS) (engine-route-17) | `signoff run` of reasm-route-10 and engine-route-17 |
 | Idle standard-cell power | at most 15% of workload | 7.9% on the final netlists with parasitics (22.34 of 282.48 mW) | idle-power-04 on engine-route-13 |
 | Core skew | 0.6 ns | missed by 8 ps: 0.608 ns slow in func_w, func_n and shift, 0.453 ns typical, 0.352 ns fast, flat over both levels (engine-route-17); 0.595 ns slow on engine-route-11 | flat-10 on engine-route-17, flat-08 on engine-route-11 |
 | Insertion delay from the core clock port | 5.1 ns | 4.550 ns slow, 2.968 ns typical, 2.065 ns fast (func_w); 4.551 ns slow in func_n, 4.232 ns slow in shift (2.774 typical, 1.943 fast) | flat-10 on engine-route-17 |
