@@ -114,13 +114,24 @@ ECO_THIRD_ROUND ?= 0
 # SLOW_DRIVER_SLEW (ns) gets a buffer beside the driver before the setup repair (slow_drivers.tcl).
 export SLOW_DRIVER_ROUNDS ?=
 export SLOW_DRIVER_SLEW ?= 0.8
+# ECO_HOLD_ROUND = 1 ends the ECO with a round of hold alone on the last round's routed database
+# (eco_hold.tcl, 13_eco4.odb): ECO4_HOLD_MARGIN (ns) everywhere and SRAM_HOLD_MARGIN at the
+# SRAMs' inputs.
+ECO_HOLD_ROUND ?= 0
+export ECO4_HOLD_MARGIN ?= 0.05
+export SRAM_HOLD_MARGIN ?= 0.10
 # ECO = 0 takes the routed database as it is.
 ECO ?= 1
 ifeq ($(ECO),1)
 ifeq ($(ECO_THIRD_ROUND),1)
-export FINISH_INPUT = 12_eco3.odb
+export ECO4_INPUT = 12_eco3.odb
 else
-export FINISH_INPUT = 11_eco2.odb
+export ECO4_INPUT = 11_eco2.odb
+endif
+ifeq ($(ECO_HOLD_ROUND),1)
+export FINISH_INPUT = 13_eco4.odb
+else
+export FINISH_INPUT = $(ECO4_INPUT)
 endif
 else
 export FINISH_INPUT = 9_route.odb
@@ -157,6 +168,16 @@ $(BUILD)/12_eco3.odb: $(BUILD)/11_eco2.odb $(BUILD)/eco3.stamp
 	rm -f $@ $(BUILD)/12_eco3_placed.odb
 	ECO_ROUND=3 $(OPENROAD) $(SCRIPTS)/eco2.tcl 2>&1 | tee $(BUILD)/logs/12_eco3.log
 	ECO_ROUND=3 $(OPENROAD) $(SCRIPTS)/eco_route.tcl 2>&1 | tee $(BUILD)/logs/12_eco3_route.log
+	@test -f $@
+
+$(BUILD)/eco4.stamp: FORCE
+	$(call stamp,$(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/eco_route.tcl constraints/$(LEVEL)/shift.sdc $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SDC_FILE),REPAIR_DONT_USE ECO4_INPUT ECO2_SETUP_MARGIN ECO4_HOLD_MARGIN SRAM_HOLD_MARGIN SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN)
+
+$(BUILD)/13_eco4.odb: $(BUILD)/$(ECO4_INPUT) $(BUILD)/eco4.stamp
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	rm -f $@ $(BUILD)/13_eco4_placed.odb
+	$(OPENROAD) $(SCRIPTS)/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/13_eco4.log
+	ECO_ROUND=4 $(OPENROAD) $(SCRIPTS)/eco_route.tcl 2>&1 | tee $(BUILD)/logs/13_eco4_route.log
 	@test -f $@
 
 # The routed partition's abstract, under a name of its own so that it can stand beside the placed

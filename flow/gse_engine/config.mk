@@ -127,6 +127,10 @@ export ECO2_MAX_SLEW = 1.5
 # -0.148 ns on its own figures (engine-route-15's first third round, stopped).
 export ECO_THIRD_ROUND = 1
 export SLOW_DRIVER_ROUNDS = 3
+# A last round of hold alone (flow/scripts/eco_hold.tcl): the third round of engine-route-17 left
+# hold at 0.03 ns or more on its own figures, and its routing moved one packet-buffer SRAM data
+# input to -0.0105 ns at sign-off's fast corner.
+export ECO_HOLD_ROUND = 1
 
 # GLOBAL ROUTE
 # The partition's adjustments left 1,179 gcells of overflow at the top, 817 of them on Metal5 and

@@ -6,11 +6,11 @@
 # changed carry their old wires into this session's extraction; every wire is redrawn after it.
 # The later ECO rounds end the same way (eco2.tcl): the top's second round, which had no shift
 # pass, left shift hold at -0.023 ns (engine-route-13). ECO_ROUND names the round: 1 (the
-# default, the ECO stage), 2 or 3.
+# default, the ECO stage), 2 or 3, or 4, the round of hold alone (eco_hold.tcl).
 set ::clock_tree_built 1
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set stem [dict get {1 10_eco 2 11_eco2 3 12_eco3} $round]
-set tag [dict get {1 eco 2 eco2 3 eco3} $round]
+set stem [dict get {1 10_eco 2 11_eco2 3 12_eco3 4 13_eco4} $round]
+set tag [dict get {1 eco 2 eco2 3 eco3 4 eco4} $round]
 set input $::env(BUILD)/${stem}_placed.odb
 set mode shift
 source flow/scripts/load.tcl
