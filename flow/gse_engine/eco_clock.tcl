@@ -12,8 +12,18 @@
 # Here, on routed figures at the slow corner: the earlier partition pins get padding buffers to the
 # latest pin; the partitions' registers then span the pins' arrivals plus the views' shortest and
 # longest clock tree paths; and each branch of the top's tree whose earliest register comes before
-# that span's end less CLOCK_BALANCE_SKEW gets padding buffers at its driver, to the nearest whole
-# buffer, as many as keep its latest register within the span's start plus CLOCK_BALANCE_SKEW.
+# that span's end less CLOCK_BALANCE_SKEW gets padding buffers at its driver, enough to bring that
+# register to the span's end less CLOCK_BALANCE_SKEW or after it, as many as keep its latest
+# register within the span's start plus CLOCK_BALANCE_SKEW. Rounded to the nearest whole buffer,
+# as before, each branch could stay up to half a buffer (0.053 ns) early: on engine-route-17, 789
+# top registers stayed before the span's end less 0.5 ns, and the flat clock tree check read the
+# earliest, u_reencap.evt_reencap[1], at 3.942 ns and the skew at 0.608 ns against 0.6 ns.
+#
+# A partition's scan_clk pin takes the same padding as its core_clk pin. The tree stage balances
+# the scan_clk pins against the core_clk pins for the shift mode (shift_balance.tcl), and padding
+# the core_clk pin alone put u_reasm0's core side one buffer after its carrier side: flat shift
+# timing read -0.027 ns of hold inside u_reasm0 on engine-route-16, where u_reasm1 and u_reasm2,
+# which took no padding, had +0.091 ns.
 
 proc balance_pad {block master net count prefix} {
   global balance_pads
@@ -63,7 +73,7 @@ proc span_behind {net arrival} {
 proc balance_tree {block master net arrival low high delay shift} {
   lassign [span_behind $net $arrival] earliest latest
   if {$latest < 0} return
-  set wanted [expr {int(round(($low - $earliest - $shift) / $delay))}]
+  set wanted [expr {int(ceil(($low - $earliest - $shift) / $delay - 1e-6))}]
   set room [expr {int(floor(($high - $latest - $shift) / $delay))}]
   set count [expr {min($wanted, $room)}]
   if {$count > 0} {
@@ -140,23 +150,28 @@ foreach pin $pins {
   puts [format "Clock balance: %s/core_clk at %.3f ns, %d buffers" [[$pin getInst] getName] \
     [expr {[dict get $pin_times $pin] * 1e9}] $count]
   if {$count <= 0} continue
-  # The chain starts at the pin's own driver, the trunk's last buffer beside the pin, and only
-  # the pin moves behind it.
-  set net [$pin getNet]
-  set box [[[$net getFirstOutput] getInst] getBBox]
-  $pin disconnect
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $master clock_balance_$balance_pads]
-    set next [odb::dbNet_create $block clock_balancenet_$balance_pads]
-    $next setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $next
-    $buffer setLocation [$box xMax] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    set net $next
-    incr balance_pads
+  # Each chain starts at the pin's own driver (for core_clk the trunk's last buffer beside the pin,
+  # for scan_clk the shift balance's last cell), and only the pin moves behind it.
+  foreach clock_pin [list $pin [[$pin getInst] findITerm scan_clk]] {
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      error "clock balance: [[$pin getInst] getName] has no connected scan_clk pin"
+    }
+    set net [$clock_pin getNet]
+    set box [[[$net getFirstOutput] getInst] getBBox]
+    $clock_pin disconnect
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [odb::dbInst_create $block $master clock_balance_$balance_pads]
+      set next [odb::dbNet_create $block clock_balancenet_$balance_pads]
+      $next setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $next
+      $buffer setLocation [$box xMax] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      set net $next
+      incr balance_pads
+    }
+    $clock_pin connect $net
   }
-  $pin connect $net
 }
 set partition_pads $balance_pads
 estimate_parasitics -placement
