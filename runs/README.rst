@@ -51,6 +51,8 @@ engine-route-14  gse_engine  4673565  ECO 3, routing      -0.28     not read  +0
 engine-route-15  gse_engine  3aeb6d6  routed, ECO 2, GDS  -0.0490   -0.049    +0.055     0         0           1,312,630
 engine-route-16  gse_engine  c84ea7d  routed, ECO 2, GDS  +0.006    0.000     -0.071     0         not run     not read
 engine-route-17  gse_engine  4224c0f  routed, ECO 3, GDS  +0.1986   0.000     -0.0105    0         0           1,313,580
+engine-route-18  gse_engine  cfc5323  routed, ECO 4, GDS  +0.1860   0.000     +0.0819    0         0           1,313,750
+engine-route-19  gse_engine  c7d3108  routed, ECO 4, GDS  +0.1954   0.000     +0.0848    0         0           1,314,300
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -135,6 +137,13 @@ figures are the flow's final report (func_w); no sign-off run was made on it. It
 shift (flat-11) is the test of the finer balance.
 engine-route-17 ran the third round of 4224c0f on engine-route-15's second-round database, in a
 copy of its tree; its figures are a whole ``signoff run``'s (``engine-route-17.rst``).
+engine-route-18 ran the round of hold alone of cfc5323 on engine-route-17's third-round
+database, in a copy of its tree; its whole ``signoff run`` ends in SIGNOFF PASS, the top's first
+(``engine-route-18.rst``).
+engine-route-19 rebuilt the whole ECO at c7d3108 on engine-route-16's tree, global route and
+route, whose stamps equal the head's (8 threads); it is the first top built at the head's
+scripts from the tree stage on, and its whole ``signoff run`` ends in SIGNOFF PASS with every
+own check passing (``engine-route-19.rst``).
 ``engine-tree-01.rst`` records the trials of the top's clock tree, which stopped after the tree.
 
 ``floorplan-check.rst`` records the floorplan check and the CI placement run failing on bad
@@ -187,6 +196,23 @@ flat-11        both        c84ea7d  final (engine-route-16)          flat timing
                                                                      inside the partitions +0.091 ns
                                                                      (u_reasm1, u_reasm2) to -0.027 ns
                                                                      (u_reasm0)
+xcheck-07      both        09581cb  final (engine-route-18)          no unknown control output after reset
+scan-sim-07    both        09581cb  final (engine-route-18)          all 20 chains intact, 3,420 shift cycles
+idle-power-05  both        09581cb  final with parasitics            idle 22.33 mW, 7.9% of workload (282.10 mW)
+                                    (engine-route-18)
+flat-12        both        09581cb  final (engine-route-18)          flat timing meets in func_w and func_n,
+                                                                     fails in shift: hold -0.127 ns fast inside
+                                                                     the partitions (coarse shift balance);
+                                                                     clock tree fails on skew, 0.600 ns slow
+                                                                     (over 0.6 ns by under 0.5 ps)
+xcheck-08      both        09581cb  final (engine-route-19)          no unknown control output after reset
+scan-sim-08    both        09581cb  final (engine-route-19)          all 20 chains intact, 3,420 shift cycles
+idle-power-06  both        09581cb  final with parasitics            idle 22.35 mW, 7.9% of workload (282.15 mW)
+                                    (engine-route-19)
+flat-13        both        09581cb  final (engine-route-19)          targets, flat timing and clock tree pass in
+                                                                     every mode and corner: shift hold +0.015 ns
+                                                                     fast, skew 0.592 ns slow, insertion
+                                                                     4.545 ns slow
 =============  ==========  =======  ===============================  ==========================================
 
 The records of xcheck-01, scan-sim-01 and idle-power-01 each show their check failing on a bad

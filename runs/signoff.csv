@@ -1,19 +1,19 @@
 name,figure,value
 gse_engine,bench_throughput_n_mbps,6396.2
 gse_engine,bench_throughput_w_mbps,12367.4
-gse_engine,cell_area_um2,1.31358e+06
+gse_engine,cell_area_um2,1.3143e+06
 gse_engine,core_area_um2,1.20677e+07
 gse_engine,die_area_um2,1.22358e+07
-gse_engine,excepted_endpoints,22148
+gse_engine,excepted_endpoints,22150
 gse_engine,exceptions,45
-gse_engine,hold_slack_ns,-0.010542
+gse_engine,hold_slack_ns,0.084791
 gse_engine,max_delays_ns,64.999
 gse_engine,period_ns,8.333
-gse_engine,power_mw,258.521
-gse_engine,setup_slack_ns,0.198564
+gse_engine,power_mw,258.576
+gse_engine,setup_slack_ns,0.195407
 gse_engine,synth_cells,49915
-gse_engine,timed_endpoints,95340
-gse_engine,wire_length_um,5.93699e+06
+gse_engine,timed_endpoints,95341
+gse_engine,wire_length_um,5.94499e+06
 gse_reasm,bench_throughput_n_mbps,6396.2
 gse_reasm,bench_throughput_w_mbps,12367.4
 gse_reasm,cell_area_um2,1.05503e+06

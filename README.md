@@ -10,16 +10,20 @@ each) stand in a row along the north edge, and the top level (`gse_engine`) with
 buffer, router interface, beam queues, re-encapsulator and APB registers fills the band beneath.
 The design holds 20 SRAMs of the kit.
 
-![Routed top level](runs/engine-route-17_final.png)
+![Routed top level](runs/engine-route-19_final.png)
 
-The picture is the routed top level of run engine-route-17: the four
+The picture is the routed top level of run engine-route-19: the four
 partitions' abstracts along the north edge, the top's logic in the band beneath and the
 packet-buffer banks on the south edge. The routed partition of reasm-route-04 is in
 `runs/gse_reasm_routed.png`.
 
 ## Status
 
-The design is **not signed off**. Open items stand in `tb/pending` with their figures.
+Both levels end in **SIGNOFF PASS** in whole `signoff run`s: the partition on reasm-route-10 and
+the top on engine-route-19 (and engine-route-18), each in a copied build tree. Open items stand
+in `tb/pending` with their figures: `make -j2 signoff` has not yet rebuilt both levels in one
+piece from a clean checkout, the partition at the head's ECO scripts has not been rebuilt, and
+the specification's cell limit differs from the requirements' estimate.
 
 - **RTL freeze.** The RTL was frozen at commit d33ef65, which every run up to engine-route-04
   used. Two changes came after it, each with a report as its reason: 462141d splits the top's
@@ -40,7 +44,9 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
   repairs slew (every net to 1.0 ns at the partition, 1.5 ns at the top, each library limit less
   10%), setup and hold once more on that routed layout's own extraction, and like the first
   round repairs the shift mode's hold before it routes again (eco-trial-02; the shift pass in the
-  later rounds since 3aeb6d6), and the partition runs that round a third time. In the first round the top's
+  later rounds since 3aeb6d6), and both levels run that round a third time, the top's with a
+  buffer beside each slow driver of a failing path; at the top a last round repairs hold alone,
+  with 0.10 ns at the SRAM inputs (`flow/scripts/eco_hold.tcl`). In the first round the top's
   clock tree is balanced once more on the routed extraction (`flow/gse_engine/eco_clock.tcl`),
   SRAM constant inputs get tie cells beside their pins, SRAM inputs that are far from their
   driver or slow get a buffer beside the pin, and delay cells on paths with less than 0.5 ns of
@@ -58,37 +64,30 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
   against 0.595 ns of slew; reasm-route-07 (the partition under the top of engine-route-10 and
   -11) missed setup by 0.183 ns; reasm-route-08 tried the second round's slew repair alone and
   missed by 0.356 ns.
-- **Top** (engine-route-17: the top of engine-route-13 up to its detailed route, with the ECO
-  rebuilt: the first round at 62fd49f, whose SRAM input buffers and tie cells now stand beside
-  their pins; the second at 3aeb6d6, with a shift-mode hold pass; a third at 4224c0f, which
-  buffers the slow drivers of failing paths; whole `signoff run`, `runs/engine-route-17.rst`):
-  setup met in every mode and corner (+0.1986 ns, an SRAM read path), every slew, capacitance and
-  fanout item passes, and hold misses by 0.0105 ns at the fast corner on one endpoint in every
-  mode, a packet-buffer SRAM data input (`u_store.u_pktbuf.g_bank[2]`'s `A_DIN[62]`) whose capture
-  clock the last round's reroute moved after the round had repaired it to its 0.03 ns margin.
-  The run ends in SIGNOFF OPEN with 28 checks passed, slack the only open one: design, size,
-  structure, placement, grid, equivalence, crossings, antenna, coverage, LVS, DRC, the bench on
-  the final netlist (21 items), parasitics, electrical, corners, exceptions, clocks, constraints,
-  SDC, routing, macros, gate-level simulation, power (258.52 mW), IR drop (0.13% VDD, 0.15% VSS),
-  the RTL comparison, mutants and levels pass. The run was in a copied build tree, where `lock`
-  is not applicable. engine-route-15 (the same top after the second round) had a whole run
-  that ended: 26 checks pass, DRC and levels among them, setup misses by 0.049 ns on 1 endpoint
-  and hold meets (+0.055 ns); its electrical and levels lines failed only on pending rows that no
-  longer failed (`runs/engine-route-15.rst`). The top's tree stage still has the coarse shift
-  balance of 93f2f1d; engine-route-16, rebuilt from the tree stage with the finer balance of
-  3aeb6d6 and two rounds, is recorded in the runs table.
-- **Own checks** on engine-route-17 with reasm-route-10 (flat-10, xcheck-06, scan-sim-06): the
-  four-state check passes on the final netlists; the scan shift simulation passes on all 20
-  chains; flat timing fails: setup met in every mode (+0.103 ns at the slow corner, inside the
-  partitions), hold -0.011 ns at the fast corner in func_w and func_n (the top's SRAM input
-  above), and in shift hold -0.146 ns at the fast corner (73 endpoints in all, the SRAM input
-  among them), the worst inside the partitions from the carrier side to the core side
-  (`u_reasm2/u_input.write_gray_q[1]` to its synchronizer's first stage), where a partition's
-  scan_clk pin leads its core_clk pin by up to 0.31 ns under the coarse balance. The flat clock tree check fails by 8 ps: core
-  skew 0.608 ns at the slow corner in every mode (earliest `u_reencap.evt_reencap[1]` at
-  3.942 ns, latest a partition register at 4.550 ns), 0.453 ns typical and 0.352 ns fast;
-  insertion 4.550 ns slow (limit 5.1). Idle power was last measured on engine-route-13: 7.9% of
-  the workload's (22.34 of 282.48 mW, idle-power-04); it did not run on engine-route-17.
+- **Top** (engine-route-19: engine-route-16's tree stage, with the finer shift balance, its
+  global route and route, and the ECO rebuilt in four rounds at c7d3108; the tree stage and the
+  ECO are those of the head's scripts; whole `signoff run`, `runs/engine-route-19.rst`):
+  **SIGNOFF PASS**, 29 checks: design, size, structure, equivalence, antenna, grid, placement,
+  crossings, LVS, electrical, parasitics, corners, slack, routing, power (258.6 mW), clocks,
+  constrained, exceptions, SDC, the bench on the final netlist (21 items), coverage, IR drop
+  (0.127% VDD, 0.146% VSS), macros, gate-level simulation, the RTL comparison, mutants, DRC,
+  levels and goals. Setup +0.1954 ns and hold +0.0848 ns in every mode and corner. The run was
+  in a copied build tree, where `lock` is not applicable. The ECO's first round now pads each
+  partition's scan_clk pin as its core_clk pin and brings each branch of the top's tree to the
+  balance window's start (c7d3108), and a last round repairs hold alone with 0.10 ns at the SRAM
+  inputs (cfc5323), since each earlier round's reroute had moved an SRAM input's hold by more
+  than its 0.03 ns margin (-0.0105 ns at sign-off on engine-route-17, -0.0646 ns on this run's
+  third round). engine-route-18, the same last round on engine-route-17's database, also ends
+  in SIGNOFF PASS (setup +0.1860 ns, hold +0.0819 ns; `runs/engine-route-18.rst`), but its older
+  tree stage and first round miss the flat shift hold and skew below.
+- **Own checks** on engine-route-19 with reasm-route-10 (xcheck-08, scan-sim-08, idle-power-06,
+  flat-13), all passing: the four-state check on the final netlists; the scan shift simulation
+  on all 20 chains (3,420 shift cycles); idle power 7.9% of the workload's (22.35 of
+  282.15 mW); flat timing in every mode and corner (setup +0.103 ns slow inside the partitions;
+  hold +0.057 ns in func_w and func_n and +0.015 ns in shift at the fast corner, inside
+  u_reasm0 from the carrier side to the core side); the flat clock tree (core skew 0.592 ns
+  slow, 0.428 ns typical, 0.325 ns fast; insertion 4.545 ns slow at most); the targets script.
+  On engine-route-18 flat shift hold misses by 0.127 ns and skew by under 0.5 ps (flat-12).
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -98,14 +97,14 @@ The design is **not signed off**. Open items stand in `tb/pending` with their fi
 | Header to context decision | 6 core cycles | 5 cycles, RTL assertion on every lookup | bench, d33ef65 |
 | CRC-32 update of a 64-bit word | 1 cycle | one-cycle unit, RTL assertion against a byte-serial reference | bench, d33ef65 |
 | Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.3% | signoff coverage on 2f30508 (top) and in the partition's run of engine-route-07's tree |
-| Setup, slow corner with OCV, all modes | 0 ns | partition met, +0.093 ns (reasm-route-10); top met, +0.1986 ns (engine-route-17); -0.049 ns on 1 endpoint on engine-route-15, -0.2845 ns on 4 on engine-route-13; flat over both levels +0.103 ns (flat-10) | `signoff run` of reasm-route-10 (whole, ba8515c), engine-route-17 (whole, ECO at 62fd49f, 3aeb6d6 and 4224c0f) and engine-route-15 (whole) |
-| Hold, all corners and modes | 0 ns | partition met (+0.057 ns, reasm-route-10); top -0.0105 ns at the fast corner on 1 endpoint in every mode, an SRAM data input (engine-route-17), met at +0.055 ns on engine-route-15; flat over both levels -0.146 ns in shift at the fast corner inside the partitions (flat-10 on engine-route-17) | reasm-route-10, engine-route-17, engine-route-15, flat-10 |
-| Static IR drop per rail | 1.5% a level | partition 0.037% (reasm-route-10); top 0.13% (VDD), 0.15% (VSS) (engine-route-17) | `signoff run` of reasm-route-10 and engine-route-17 |
-| Idle standard-cell power | at most 15% of workload | 7.9% on the final netlists with parasitics (22.34 of 282.48 mW) | idle-power-04 on engine-route-13 |
-| Core skew | 0.6 ns | missed by 8 ps: 0.608 ns slow in func_w, func_n and shift, 0.453 ns typical, 0.352 ns fast, flat over both levels (engine-route-17); 0.595 ns slow on engine-route-11 | flat-10 on engine-route-17, flat-08 on engine-route-11 |
-| Insertion delay from the core clock port | 5.1 ns | 4.550 ns slow, 2.968 ns typical, 2.065 ns fast (func_w); 4.551 ns slow in func_n, 4.232 ns slow in shift (2.774 typical, 1.943 fast) | flat-10 on engine-route-17 |
-| Utilization at floorplan | 52% at each level | partition 52.3%, top's own area 52.1% | reasm-06, engine-07 |
-| Channels between partitions | under 30 um | 24.96 um | targets check on engine-route-07 |
+| Setup, slow corner with OCV, all modes | 0 ns | partition met, +0.093 ns (reasm-route-10); top met, +0.1954 ns (engine-route-19), +0.1860 ns (engine-route-18); flat over both levels +0.103 ns (flat-13) | `signoff run` of reasm-route-10 (whole, ba8515c) and engine-route-19 (whole, ECO at c7d3108); flat-13 |
+| Hold, all corners and modes | 0 ns | partition met (+0.057 ns, reasm-route-10); top met, +0.0848 ns (engine-route-19), +0.0819 ns (engine-route-18); flat over both levels +0.015 ns in shift and +0.057 ns in func_w and func_n at the fast corner (flat-13) | reasm-route-10, engine-route-19, flat-13 |
+| Static IR drop per rail | 1.5% a level | partition 0.037% (reasm-route-10); top 0.127% (VDD), 0.146% (VSS) (engine-route-19) | `signoff run` of reasm-route-10 and engine-route-19 |
+| Idle standard-cell power | at most 15% of workload | 7.9% on the final netlists with parasitics (22.35 of 282.15 mW) | idle-power-06 on engine-route-19 |
+| Core skew | 0.6 ns | 0.592 ns slow in func_w, func_n and shift, 0.428 ns typical, 0.325 ns fast, flat over both levels (engine-route-19); 0.600 ns slow on engine-route-18, over the limit by under 0.5 ps | flat-13 on engine-route-19, flat-12 on engine-route-18 |
+| Insertion delay from the core clock port | 5.1 ns | 4.523 ns slow, 2.939 ns typical, 2.037 ns fast (func_w); 4.545 ns slow in func_n, 4.213 ns slow in shift (2.746 typical, 1.911 fast) | flat-13 on engine-route-19 |
+| Utilization at floorplan | 52% at each level | partition 52.3%, top's own area 52.3% (68.4% and 72.4% final) | targets check on engine-route-19 (flat-13) |
+| Channels between partitions | under 30 um | 24.96 um | targets check on engine-route-19 (flat-13) |
 
 Sizes: the partition synthesizes to about 35,000 logic cells and the top's own logic to 39,758
 (BEAM_QUEUE_DEPTH = 4, the allowed depth nearest the planned size), against 16,000 planned for
