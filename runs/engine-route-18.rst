@@ -17,7 +17,11 @@ Flow figures
   set as 0.15 ns of hold uncertainty on the four SRAM clock pins (the round's own check: the
   worst SRAM input's slack moved by 0.05 ns when it was set). The hold repair found 4 endpoints
   and put in 4 hold buffers; the SRAM inputs then read +0.1018 ns, the design +0.09 ns hold and
-  +0.20 ns setup; 8 nets changed.
+  +0.20 ns setup; 8 nets changed. The round's check was seen to fail on a bad input: with the
+  func_w constraints' hold uncertainty raised to 0.07 ns in a scratch copy, the same session on
+  this database stopped with "the SRAM clock pins' hold uncertainty moved
+  u_store.u_pktbuf.g_bank[2].u_bank.u_macro/A_DIN[62] from -0.030542 to -0.060542 ns, not by
+  0.05 ns".
 * Routing session: the shift pass found 3 endpoints on the extraction (worst +0.074 ns against
   its 0.08 ns margin) and put in 1 buffer; the router's redraw of every wire came to 0
   violations, then one antenna repair (10 nets, 16 diodes) and a second detailed route to 0.
