@@ -52,20 +52,32 @@ engine-final: engine-place reasm-final
 # Every level from a clean checkout to GDS, then sign-off of the partition and the top, each
 # with its own folder, and the own checks. The partition's sign-off runs beside the top's stages
 # after placement, and the top's after the partition's, whose whole run it reads. Every step
-# runs (make -k), and the target fails at the end if any of them failed. Run it as
-# make -j2 signoff: two stages side by side, each with NUM_CORES threads.
+# runs (make -k), and the target fails at the end if any of them failed. The top's sign-off
+# runs whatever the partition's verdict: the partition's run leaves its exit status in
+# $(OUT)/signoff/gse_reasm.status, which signoff-reasm then judges, and a failed partition run
+# shows at the top as a failed levels check. Run it as make -j4 signoff: two stages side by side
+# while the levels are built, each with NUM_CORES threads, and the sign-off runs and own checks
+# side by side at the end.
 SIGNOFF_CORES ?= 6
-.PHONY: signoff-steps signoff-reasm signoff-engine signoff-own signoff-xcheck signoff-scan
+SIGNOFF ?= signoff
+.PHONY: signoff-steps signoff-reasm-run signoff-reasm signoff-engine signoff-own signoff-xcheck signoff-scan
 signoff:
 	$(MAKE) -k signoff-steps
 
 signoff-steps: signoff-reasm signoff-engine signoff-own signoff-xcheck signoff-scan
 
-signoff-reasm: reasm-final
-	signoff run signoff/gse_reasm.toml -D tree=$(BUILD_ROOT) -j $(SIGNOFF_CORES) --out $(OUT)/signoff/gse_reasm
+signoff-reasm-run: reasm-final
+	mkdir -p $(OUT)/signoff
+	rm -f $(OUT)/signoff/gse_reasm.status
+	$(SIGNOFF) run signoff/gse_reasm.toml -D tree=$(BUILD_ROOT) -j $(SIGNOFF_CORES) --out $(OUT)/signoff/gse_reasm; \
+	echo $$? > $(OUT)/signoff/gse_reasm.status
 
-signoff-engine: engine-final signoff-reasm
-	signoff run signoff/gse_engine.toml -D tree=$(BUILD_ROOT) -j $(SIGNOFF_CORES) --out $(OUT)/signoff/gse_engine
+signoff-reasm: signoff-reasm-run
+	@status=$$(cat $(OUT)/signoff/gse_reasm.status); \
+	if [ "$$status" != 0 ]; then echo "gse_reasm: signoff run ended with status '$$status'"; exit 1; fi
+
+signoff-engine: engine-final signoff-reasm-run
+	$(SIGNOFF) run signoff/gse_engine.toml -D tree=$(BUILD_ROOT) -j $(SIGNOFF_CORES) --out $(OUT)/signoff/gse_engine
 
 signoff-own: engine-final
 	$(MAKE) -f scripts/signoff_checks.mk TREE=$(BUILD_ROOT) own-checks

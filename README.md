@@ -126,7 +126,7 @@ global placement with the floorplan and scan check (`flow/ci_place.sh`), and `si
 | `make model` | The two Murphi models of the fragment protocol and the context pipeline (about 3 minutes) |
 | `make -f flow/flow.mk engine-place` | Synthesis, outline, floorplan, scan, power grid and placement of both levels |
 | `make reasm-final`, `make engine-final` | Clock tree, routing, ECO, fill, GDS and timing views of the partition, then of the top |
-| `make -j2 signoff` | Both levels from a clean checkout to GDS, `signoff run` at both levels (the partition's beside the top's stages), then the own checks, the four-state check and the scan shift simulation on the final databases; every step runs, and the target fails at the end if any failed |
+| `make -j4 signoff` | Both levels from a clean checkout to GDS, `signoff run` at both levels (the partition's beside the top's stages; the top's whatever the partition's verdict), then the own checks, the four-state check and the scan shift simulation on the final databases, side by side; every step runs, and the target fails at the end if any failed |
 | `make handoff` | GDS, abstract, Liberty for each corner, netlist, SPEF and constraints of both levels in `build/handoff/` |
 | `make -f scripts/signoff_checks.mk TREE=build own-checks` | Own checks: targets, flat timing, flat clock tree (insertion, skew, clock slew), idle power |
 | `make xcheck`, `make scan-sim` | Own checks: four-state reset check, scan shift simulation through every chain |
