@@ -197,8 +197,9 @@ Top ports
 
 The core ports are timed on the clock at ``core_clk_out``, which the router and the modulator
 use. Its insertion delay from the selected core clock port, rising edge, on the routed top of
-engine-route-19 with extracted parasitics (``scripts/clock_out_latency.tcl``; engine-route-17 read
-0.959 ns and engine-route-10 1.122 ns at the slow corner, the latter before the clock muxes' side
+engine-route-20, the clean build of ``make signoff``, with extracted parasitics
+(``scripts/clock_out_latency.tcl``; engine-route-19 read 0.946 ns, engine-route-17 0.959 ns and
+engine-route-10 1.122 ns at the slow corner, the latter before the clock muxes' side
 cells moved behind their own buffer):
 
 .. list-table::
@@ -209,17 +210,17 @@ cells moved behind their own buffer):
      - typical
      - fast
    * - func_w (from ``core_fast_clk``)
-     - 0.946 ns
-     - 0.594 ns
-     - 0.392 ns
+     - 0.955 ns
+     - 0.599 ns
+     - 0.394 ns
    * - func_n (from ``core_slow_clk``)
      - 0.969 ns
      - 0.608 ns
-     - 0.400 ns
+     - 0.399 ns
 
 The router's and the modulator's trees are balanced to it at chip level. The engine's own core
-registers see the clock later, 4.27 ns on average for the top's registers at the slow corner in func_w
-in the flat clock tree check of engine-route-19 (flat-13 in the runs table). Chains 4p to 4p+3 belong to partition p, and chains 16 to 19 to the top's own logic.
+registers see the clock later, 4.29 ns on average for the top's registers at the slow corner in func_w
+in the flat clock tree check of engine-route-20 (flat-14 in the runs table). Chains 4p to 4p+3 belong to partition p, and chains 16 to 19 to the top's own logic.
 
 Partition ports
 ---------------

@@ -53,6 +53,8 @@ engine-route-16  gse_engine  c84ea7d  routed, ECO 2, GDS  +0.006    0.000     -0
 engine-route-17  gse_engine  4224c0f  routed, ECO 3, GDS  +0.1986   0.000     -0.0105    0         0           1,313,580
 engine-route-18  gse_engine  cfc5323  routed, ECO 4, GDS  +0.1860   0.000     +0.0819    0         0           1,313,750
 engine-route-19  gse_engine  c7d3108  routed, ECO 4, GDS  +0.1954   0.000     +0.0848    0         0           1,314,300
+reasm-route-11   gse_reasm   0ec7d6e  routed, ECO 3, GDS  +0.0871   0.000     +0.0729    0         0           1,055,530
+engine-route-20  gse_engine  0ec7d6e  routed, ECO 4, GDS  +0.1600   0.000     +0.0659    0         1 (M2.b)    1,315,430
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -144,6 +146,16 @@ engine-route-19 rebuilt the whole ECO at c7d3108 on engine-route-16's tree, glob
 route, whose stamps equal the head's (8 threads); it is the first top built at the head's
 scripts from the tree stage on, and its whole ``signoff run`` ends in SIGNOFF PASS with every
 own check passing (``engine-route-19.rst``).
+reasm-route-11 and engine-route-20 are the build of ``make -j4 signoff NUM_CORES=10
+SIGNOFF_CORES=5`` in a fresh clone of 0ec7d6e with an empty build folder; the build began under
+``make -j2 signoff NUM_CORES=6`` and was continued in the same folder from each stage's stamp, so
+the partition's stages up to its route and the top's up to its placement ran at 6 threads and
+the rest at 10. The partition's whole run failed only ``record`` (one antenna diode fewer under
+the shift mode's reset exceptions) and its second whole run with ``--record`` ends in SIGNOFF
+PASS (``reasm-route-11.rst``). Under 0ec7d6e's Makefile the top's sign-off did not start after
+the partition's failed run, and ran by the same command beside the own checks; it ends in
+SIGNOFF FAIL on one clock pin's slew at the typical corner and one Metal2 DRC marker, both in
+``tb/pending`` (``engine-route-20.rst``).
 ``engine-tree-01.rst`` records the trials of the top's clock tree, which stopped after the tree.
 
 ``floorplan-check.rst`` records the floorplan check and the CI placement run failing on bad
@@ -213,6 +225,15 @@ flat-13        both        09581cb  final (engine-route-19)          targets, fl
                                                                      every mode and corner: shift hold +0.015 ns
                                                                      fast, skew 0.592 ns slow, insertion
                                                                      4.545 ns slow
+xcheck-09      both        0ec7d6e  final (engine-route-20)          no unknown control output after reset
+scan-sim-09    both        0ec7d6e  final (engine-route-20)          all 20 chains intact, 3,420 shift cycles;
+                                                                     partition alone 4 chains, 2,509 cycles
+idle-power-07  both        0ec7d6e  final with parasitics            idle 22.31 mW, 7.9% of workload (281.95 mW)
+                                    (engine-route-20)
+flat-14        both        0ec7d6e  final (engine-route-20)          targets, flat timing and clock tree pass in
+                                                                     every mode and corner: shift hold +0.016 ns
+                                                                     fast, skew 0.571 ns slow, insertion
+                                                                     4.557 ns slow
 =============  ==========  =======  ===============================  ==========================================
 
 The records of xcheck-01, scan-sim-01 and idle-power-01 each show their check failing on a bad

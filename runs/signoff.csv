@@ -1,31 +1,31 @@
 name,figure,value
 gse_engine,bench_throughput_n_mbps,6396.2
 gse_engine,bench_throughput_w_mbps,12367.4
-gse_engine,cell_area_um2,1.3143e+06
+gse_engine,cell_area_um2,1.31543e+06
 gse_engine,core_area_um2,1.20677e+07
 gse_engine,die_area_um2,1.22358e+07
-gse_engine,excepted_endpoints,22150
+gse_engine,excepted_endpoints,22144
 gse_engine,exceptions,45
-gse_engine,hold_slack_ns,0.084791
+gse_engine,hold_slack_ns,0.065947
 gse_engine,max_delays_ns,64.999
 gse_engine,period_ns,8.333
-gse_engine,power_mw,258.576
-gse_engine,setup_slack_ns,0.195407
+gse_engine,power_mw,258.401
+gse_engine,setup_slack_ns,0.159998
 gse_engine,synth_cells,49915
-gse_engine,timed_endpoints,95341
-gse_engine,wire_length_um,5.94499e+06
+gse_engine,timed_endpoints,95338
+gse_engine,wire_length_um,5.94387e+06
 gse_reasm,bench_throughput_n_mbps,6396.2
 gse_reasm,bench_throughput_w_mbps,12367.4
-gse_reasm,cell_area_um2,1.05503e+06
+gse_reasm,cell_area_um2,1.05553e+06
 gse_reasm,core_area_um2,2.25439e+06
 gse_reasm,die_area_um2,2.32e+06
-gse_reasm,excepted_endpoints,18012
+gse_reasm,excepted_endpoints,18010
 gse_reasm,exceptions,27
-gse_reasm,hold_slack_ns,0.056884
+gse_reasm,hold_slack_ns,0.072949
 gse_reasm,max_delays_ns,84.999
 gse_reasm,period_ns,8.333
-gse_reasm,power_mw,43.1011
-gse_reasm,setup_slack_ns,0.092921
+gse_reasm,power_mw,43.1027
+gse_reasm,setup_slack_ns,0.087116
 gse_reasm,synth_cells,47074
-gse_reasm,timed_endpoints,78331
-gse_reasm,wire_length_um,3.57742e+06
+gse_reasm,timed_endpoints,78330
+gse_reasm,wire_length_um,3.56653e+06

@@ -19,12 +19,28 @@ packet-buffer banks on the south edge. The routed partition of reasm-route-04 is
 
 ## Status
 
-Both levels end in **SIGNOFF PASS** in whole `signoff run`s: the partition on reasm-route-10 and
-the top on engine-route-19 (and engine-route-18), each in a copied build tree. Open items stand
-in `tb/pending` with their figures: `make -j2 signoff` has not yet rebuilt both levels in one
-piece from a clean checkout, the partition at the head's ECO scripts has not been rebuilt, and
-the specification's cell limit differs from the requirements' estimate.
+The partition ends in **SIGNOFF PASS** in whole `signoff run`s both on the clean build of
+`make signoff` at 0ec7d6e (reasm-route-11) and on reasm-route-10; the top ends in **SIGNOFF PASS**
+on engine-route-19 (and engine-route-18), built in copied trees on reasm-route-10, and in
+**SIGNOFF FAIL** on the clean build's top (engine-route-20), with two misses listed in
+`tb/pending`: one clock pin's slew, 157.24 ps against 150 ps at the typical corner, and one
+Metal2 DRC marker, a corner-to-corner space of 0.2099 um against 0.21 um. Every own check passes
+on both. Also open in `tb/pending`: `make signoff` has not yet run in one piece at one thread
+count, and the specification's cell limit differs from the requirements' estimate.
 
+- **Clean build** (reasm-route-11 and engine-route-20: a fresh clone of 0ec7d6e with an empty
+  build folder, `make -j4 signoff NUM_CORES=10 SIGNOFF_CORES=5`, begun at 6 threads in an earlier
+  session and continued from the stages' stamps): both levels routed with GDS and views. The
+  partition's whole run failed only `record` (excepted endpoints 18,010 against 18,012: one
+  antenna diode fewer on a reset net), and its second whole run with `--record` passes 27
+  checks: setup +0.0871 ns, hold +0.0729 ns in every mode and corner, power 43.10 mW, IR 0.036%
+  (`runs/reasm-route-11.rst`). The top's whole run passes 27 checks and fails `clocks` and `drc`
+  as above: setup +0.1600 ns, hold +0.0659 ns, power 258.4 mW, IR 0.126% VDD, 0.148% VSS
+  (`runs/engine-route-20.rst`). The make target's own checks pass: flat timing (shift hold
+  +0.016 ns), flat clock tree (skew 0.571 ns, insertion 4.557 ns), targets, idle power 7.9%,
+  the four-state check and the scan shift simulation (flat-14, idle-power-07, xcheck-09,
+  scan-sim-09). Under 0ec7d6e's Makefile the top's sign-off did not start after the partition's
+  failed run and ran by its own command; 61d6f7b makes it run whatever the partition's verdict.
 - **RTL freeze.** The RTL was frozen at commit d33ef65, which every run up to engine-route-04
   used. Two changes came after it, each with a report as its reason: 462141d splits the top's
   counter update over two core cycles, since 745 of the 780 worst endpoints at the top's global
@@ -97,14 +113,14 @@ the specification's cell limit differs from the requirements' estimate.
 | Header to context decision | 6 core cycles | 5 cycles, RTL assertion on every lookup | bench, d33ef65 |
 | CRC-32 update of a 64-bit word | 1 cycle | one-cycle unit, RTL assertion against a byte-serial reference | bench, d33ef65 |
 | Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.3% | signoff coverage on 2f30508 (top) and in the partition's run of engine-route-07's tree |
-| Setup, slow corner with OCV, all modes | 0 ns | partition met, +0.093 ns (reasm-route-10); top met, +0.1954 ns (engine-route-19), +0.1860 ns (engine-route-18); flat over both levels +0.103 ns (flat-13) | `signoff run` of reasm-route-10 (whole, ba8515c) and engine-route-19 (whole, ECO at c7d3108); flat-13 |
-| Hold, all corners and modes | 0 ns | partition met (+0.057 ns, reasm-route-10); top met, +0.0848 ns (engine-route-19), +0.0819 ns (engine-route-18); flat over both levels +0.015 ns in shift and +0.057 ns in func_w and func_n at the fast corner (flat-13) | reasm-route-10, engine-route-19, flat-13 |
-| Static IR drop per rail | 1.5% a level | partition 0.037% (reasm-route-10); top 0.127% (VDD), 0.146% (VSS) (engine-route-19) | `signoff run` of reasm-route-10 and engine-route-19 |
-| Idle standard-cell power | at most 15% of workload | 7.9% on the final netlists with parasitics (22.35 of 282.15 mW) | idle-power-06 on engine-route-19 |
-| Core skew | 0.6 ns | 0.592 ns slow in func_w, func_n and shift, 0.428 ns typical, 0.325 ns fast, flat over both levels (engine-route-19); 0.600 ns slow on engine-route-18, over the limit by under 0.5 ps | flat-13 on engine-route-19, flat-12 on engine-route-18 |
-| Insertion delay from the core clock port | 5.1 ns | 4.523 ns slow, 2.939 ns typical, 2.037 ns fast (func_w); 4.545 ns slow in func_n, 4.213 ns slow in shift (2.746 typical, 1.911 fast) | flat-13 on engine-route-19 |
-| Utilization at floorplan | 52% at each level | partition 52.3%, top's own area 52.3% (68.4% and 72.4% final) | targets check on engine-route-19 (flat-13) |
-| Channels between partitions | under 30 um | 24.96 um | targets check on engine-route-19 (flat-13) |
+| Setup, slow corner with OCV, all modes | 0 ns | partition met, +0.0871 ns (reasm-route-11), +0.093 ns (reasm-route-10); top met, +0.1600 ns (engine-route-20), +0.1954 ns (engine-route-19); flat over both levels +0.160 ns (flat-14), +0.103 ns (flat-13) | whole `signoff run`s of reasm-route-11 and engine-route-20 (clean build, 0ec7d6e), reasm-route-10 (ba8515c) and engine-route-19 (ECO at c7d3108); flat-14, flat-13 |
+| Hold, all corners and modes | 0 ns | partition met, +0.0729 ns (reasm-route-11), +0.057 ns (reasm-route-10); top met, +0.0659 ns (engine-route-20), +0.0848 ns (engine-route-19); flat over both levels +0.016 ns in shift and +0.073 ns in func_w and func_n at the fast corner (flat-14; +0.015 and +0.057 ns in flat-13) | reasm-route-11, engine-route-20, reasm-route-10, engine-route-19, flat-14, flat-13 |
+| Static IR drop per rail | 1.5% a level | partition 0.036% (reasm-route-11), 0.037% (reasm-route-10); top 0.126% (VDD), 0.148% (VSS) (engine-route-20), 0.127% and 0.146% (engine-route-19) | `signoff run` of reasm-route-11, engine-route-20, reasm-route-10 and engine-route-19 |
+| Idle standard-cell power | at most 15% of workload | 7.9% on the final netlists with parasitics (22.31 of 281.95 mW; 22.35 of 282.15 mW on engine-route-19) | idle-power-07 on engine-route-20, idle-power-06 on engine-route-19 |
+| Core skew | 0.6 ns | 0.571 ns slow in func_w, func_n and shift, 0.401 ns typical, 0.301 ns fast, flat over both levels (engine-route-20); 0.592 ns slow on engine-route-19; 0.600 ns slow on engine-route-18, over the limit by under 0.5 ps | flat-14 on engine-route-20, flat-13 on engine-route-19, flat-12 on engine-route-18 |
+| Insertion delay from the core clock port | 5.1 ns | 4.543 ns slow, 2.946 ns typical, 2.039 ns fast (func_w); 4.557 ns slow in func_n, 4.212 ns slow in shift (2.741 typical, 1.907 fast) on engine-route-20; at most 4.545 ns on engine-route-19 | flat-14 on engine-route-20, flat-13 on engine-route-19 |
+| Utilization at floorplan | 52% at each level | partition 52.3%, top's own area 52.3% (68.4% and 72.5% final) | targets check on engine-route-20 (flat-14) |
+| Channels between partitions | under 30 um | 24.96 um | targets check on engine-route-20 (flat-14) |
 
 Sizes: the partition synthesizes to about 35,000 logic cells and the top's own logic to 39,758
 (BEAM_QUEUE_DEPTH = 4, the allowed depth nearest the planned size), against 16,000 planned for
