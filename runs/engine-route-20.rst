@@ -61,7 +61,11 @@ both checks.
   (3.972 ns slow). The flow's ECO has no step for a clock pin's slew, and the own clock tree check
   reads no clock slew limit from the SDC; the limit of 150 ps is sign-off's.
 * DRC: the marker's edge pair is two corners, (3336.855, 421.340) and (3337.060, 421.385), that
-  is 0.2099 um apart against 0.21 um; the router's own check reported no violation there.
+  is 0.2099 um apart against 0.21 um; the router's own check reported no violation there. The
+  Metal2 shapes there (read from the final GDS) are one net's: a wire ending at y = 421.34 um, a
+  via patch up to 421.36 um, and a vertical wire from 421.16 to 421.585 um that joins them to a
+  second wire at 421.385 um, beside a Via1 on a ``sg13g2_nor2_2`` pin; the marker is the notch
+  between the two horizontal wires, a rule that the kit's deck checks within one net.
 
 Worst path per mode and corner, in ns (sign-off):
 
