@@ -120,6 +120,12 @@ export SLOW_DRIVER_SLEW ?= 0.8
 ECO_HOLD_ROUND ?= 0
 export ECO4_HOLD_MARGIN ?= 0.05
 export SRAM_HOLD_MARGIN ?= 0.10
+# The same round moves each register clock pin whose slew exceeds CLOCK_PIN_SLEW (ns, slow
+# corner) to the nearest tree buffer that its net drives, within CLOCK_PIN_DISTANCE (um)
+# (clock_pin_slew.tcl). The specification holds a register's clock pin to 150 ps at the typical
+# corner; on engine-route-20 the slow corner read 0.202 ns where the typical read 157 ps.
+export CLOCK_PIN_SLEW ?= 0.17
+export CLOCK_PIN_DISTANCE ?= 100
 # ECO = 0 takes the routed database as it is.
 ECO ?= 1
 ifeq ($(ECO),1)
@@ -171,7 +177,7 @@ $(BUILD)/12_eco3.odb: $(BUILD)/11_eco2.odb $(BUILD)/eco3.stamp
 	@test -f $@
 
 $(BUILD)/eco4.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/eco_route.tcl constraints/$(LEVEL)/shift.sdc $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SDC_FILE),REPAIR_DONT_USE ECO4_INPUT ECO2_SETUP_MARGIN ECO4_HOLD_MARGIN SRAM_HOLD_MARGIN SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN)
+	$(call stamp,$(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/eco_route.tcl constraints/$(LEVEL)/shift.sdc $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/clock_pin_slew.tcl $(SDC_FILE),REPAIR_DONT_USE ECO4_INPUT ECO2_SETUP_MARGIN ECO4_HOLD_MARGIN SRAM_HOLD_MARGIN CLOCK_PIN_SLEW CLOCK_PIN_DISTANCE SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN)
 
 $(BUILD)/13_eco4.odb: $(BUILD)/$(ECO4_INPUT) $(BUILD)/eco4.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports

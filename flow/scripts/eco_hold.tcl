@@ -14,6 +14,7 @@ set output $::env(BUILD)/13_eco4_placed.odb
 source flow/scripts/load.tcl
 source flow/scripts/via_resistance.tcl
 source flow/scripts/clock_report.tcl
+source flow/scripts/clock_pin_slew.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
@@ -45,6 +46,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# Register clock pins over CLOCK_PIN_SLEW on the extraction move to a leaf buffer beside them
+# (clock_pin_slew.tcl), before the hold repair, which then sees their new clock.
+move_slow_clock_pins $::env(CLOCK_PIN_SLEW) $::env(CLOCK_PIN_DISTANCE)
 estimate_parasitics -placement
 read_corner_spef $spef
 
@@ -102,6 +106,7 @@ puts [format "SRAM inputs after the repair: worst hold %.4f ns" \
 set_clock_uncertainty -hold $sdc_hold_uncertainty $sram_clocks
 report_worst_slack -min
 report_worst_slack -max
+report_slow_clock_pins $::env(CLOCK_PIN_SLEW)
 
 # Cells placed before the round stay where they are, except those that the repair resized.
 foreach entry $placed {
