@@ -201,7 +201,7 @@ GDS_FILES += $(dir $(BUILD))gse_reasm/final.gds
 endif
 
 $(BUILD)/finish.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/finish.tcl $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl,GDS_FILES FINISH_INPUT)
+	$(call stamp,$(SCRIPTS)/finish.tcl $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/metal_patches.tcl $(wildcard $(LEVEL_SCRIPTS)/metal_patches.tcl),GDS_FILES FINISH_INPUT)
 
 $(BUILD)/final.odb: $(BUILD)/$(FINISH_INPUT) $(BUILD)/finish.stamp
 	$(call run_stage,$(SCRIPTS)/finish.tcl,finish)

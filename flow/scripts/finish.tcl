@@ -6,6 +6,13 @@ if {[info exists ::env(FINISH_INPUT)]} {
 source flow/scripts/load.tcl
 source flow/scripts/clock_report.tcl
 
+# METAL PATCHES of the level's list, if it has one (metal_patches.tcl).
+if {[file exists flow/$::env(LEVEL)/metal_patches.tcl]} {
+  source flow/scripts/metal_patches.tcl
+  source flow/$::env(LEVEL)/metal_patches.tcl
+  apply_metal_patches $METAL_PATCHES
+}
+
 # DATABASE, DEF AND NETLIST
 # The router's patches go with extraction, so the database and DEF are written first.
 write_db $::env(BUILD)/final.odb
