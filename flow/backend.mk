@@ -192,6 +192,8 @@ $(BUILD)/gse_reasm_routed.lef: $(dir $(BUILD))gse_reasm/views/gse_reasm.lef
 	cp $< $@
 
 # FINAL DATABASE, NETLIST AND GDS
+# The stream is written again without dates (gds_undated.py), so that an unchanged layout keeps
+# its bytes.
 # KLayout reads the DEF with the kit's layer map, which puts pin names on the text datatype.
 # Its LEF paths count from the DEF's folder, so the technology file is written beside it. At the
 # top it names the routed partition's abstract alone, since KLayout refuses a macro named twice.
@@ -215,7 +217,10 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_FILES)" \
 	  -rd seal_file="" -rd out_file=$(BUILD)/final.new.gds -rd tech_file=$(BUILD)/klayout.lyt \
 	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
-	mv $(BUILD)/final.new.gds $@
+	klayout -zz -rd in_file=$(BUILD)/final.new.gds -rd out_file=$(BUILD)/final.undated.gds \
+	  -r flow/scripts/gds_undated.py 2>&1 | tee -a $(BUILD)/logs/gds.log
+	rm $(BUILD)/final.new.gds
+	mv $(BUILD)/final.undated.gds $@
 
 # VIEWS FOR THE TOP
 # One session a corner, so that each Liberty view keeps its own clock-to-output.
