@@ -188,8 +188,11 @@ $(BUILD)/13_eco4.odb: $(BUILD)/$(ECO4_INPUT) $(BUILD)/eco4.stamp
 
 # The routed partition's abstract, under a name of its own so that it can stand beside the placed
 # one in the top's database.
+# It is copied only when its content changes, since the tree stage and the GDS depend on its date:
+# the partition's finish stage run again on an unchanged database (reasm-route-11) rewrote its
+# abstract with the same content, and the copy's new date started the top's tree stage again.
 $(BUILD)/gse_reasm_routed.lef: $(dir $(BUILD))gse_reasm/views/gse_reasm.lef
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 # FINAL DATABASE, NETLIST AND GDS
 # The stream is written again without dates (gds_undated.py), so that an unchanged layout keeps
@@ -213,7 +216,7 @@ $(BUILD)/klayout.lyt: $(KLAYOUT_TECH_FILE) $(PARTITION_LEF)
 	  --lef-files $(TECH_LEF) $(SC_LEF) $(filter-out %/abstract/gse_reasm.lef,$(ADDITIONAL_LEFS)) $(PARTITION_LEF) --reference-dir $(BUILD) \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map
 
-$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt $(filter %/gse_reasm/final.gds,$(GDS_FILES))
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_FILES)" \
 	  -rd seal_file="" -rd out_file=$(BUILD)/final.new.gds -rd tech_file=$(BUILD)/klayout.lyt \
 	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
