@@ -61,7 +61,7 @@ again at 2f30508, and other results name the run that gave them.
      - high
      - ``core_clk_out`` forwards the rate-muxed clock, so the router and the modulator pause
        with the engine.
-     - ``switch`` passes with the router and modulator models on ``core_clk_out``. ``core_clk_out`` is a generated clock in func_w and func_n. In shift the functional clocks are held low ahead of the rate mux, so ``core_clk_out`` is constant and carries no clock to time. Its insertion on the routed top, 0.955 ns in func_w and 0.969 ns in func_n at the slow corner, is in the integration notes (engine-route-20, the clean build of ``make signoff``, ``scripts/clock_out_latency.tcl``; 0.946 ns on engine-route-19, 0.959 ns on engine-route-17, 0.966 ns on engine-route-13, 1.122 ns on engine-route-10, 1.684 ns and 1.941 ns on engine-route-07, before the clock root lost the tree buffers ahead of the muxes)
+     - ``switch`` passes with the router and modulator models on ``core_clk_out``. ``core_clk_out`` is a generated clock in func_w and func_n. In shift the functional clocks are held low ahead of the rate mux, so ``core_clk_out`` is constant and carries no clock to time. Its insertion on the routed top, 0.959 ns in func_w and 0.965 ns in func_n at the slow corner, is in the integration notes (engine-route-21, the clean build of ``make signoff`` with its clock pin move and metal patch, ``scripts/clock_out_latency.tcl``; 0.955 ns on engine-route-20, 0.946 ns on engine-route-19, 0.959 ns on engine-route-17, 0.966 ns on engine-route-13, 1.122 ns on engine-route-10, 1.684 ns and 1.941 ns on engine-route-07, before the clock root lost the tree buffers ahead of the muxes)
    * - R7
      - A fixed write rotation needs a phase counter in each partition. A partition that wakes
        from its idle gate, or leaves a core reset one cycle apart, writes into the wrong bank.
@@ -75,14 +75,14 @@ again at 2f30508, and other results name the run that gave them.
      - high
      - Under ``test_mode`` each synchronized reset follows its pin. Synchronizer and clock-mux
        flops stay out of the chains. Test entry keeps ``core_fast_clk`` running.
-     - the scan shift simulation passes on all 20 chains of the placed design with the resets held inactive (run scan-sim-01), and of the routed top on the routed partitions (scan-sim-02 on engine-route-01, scan-sim-04 on engine-route-07, scan-sim-08 on engine-route-19: 20 chains, 3,420 shift cycles; scan-sim-09 on engine-route-20: the same, and the partition alone on its 4 chains in 2,509 shift cycles). The crossings check passes in shift on both levels' synthesized netlists, the only netlists that it searches in shift, and in func_w and func_n on the routed partition (reasm-route-04, reasm-route-05) and the routed top (engine-route-01, with the configuration of ac7d6ab); it passes again on the routed partition of reasm-route-06 (12 items) and the routed top of engine-route-07 (16 items), and in the whole runs of reasm-route-10, engine-route-19, reasm-route-11 and engine-route-20 (12 items in the partition, 16 at the top). The reset-synchronizer and clock-mux flops are plain ``sg13g2_dfrbpq_1``, outside every chain
+     - the scan shift simulation passes on all 20 chains of the placed design with the resets held inactive (run scan-sim-01), and of the routed top on the routed partitions (scan-sim-02 on engine-route-01, scan-sim-04 on engine-route-07, scan-sim-08 on engine-route-19: 20 chains, 3,420 shift cycles; scan-sim-09 on engine-route-20 and scan-sim-10 on engine-route-21: the same, and the partition alone on its 4 chains in 2,509 shift cycles). The crossings check passes in shift on both levels' synthesized netlists, the only netlists that it searches in shift, and in func_w and func_n on the routed partition (reasm-route-04, reasm-route-05) and the routed top (engine-route-01, with the configuration of ac7d6ab); it passes again on the routed partition of reasm-route-06 (12 items) and the routed top of engine-route-07 (16 items), and in the whole runs of reasm-route-10, engine-route-19, reasm-route-11, engine-route-20 and engine-route-21 (12 items in the partition, 16 at the top). The reset-synchronizer and clock-mux flops are plain ``sg13g2_dfrbpq_1``, outside every chain
    * - R9
      - With the top and the carrier FIFOs clocked while idle, idle power is about 20% of the
        workload's against a limit of 15%.
      - medium
      - The top's logic is gated by group and the FIFO storage through per-entry gates, so an
        idle engine clocks only port registers, synchronizers and wake logic.
-     - idle 7.9% of workload (22.35 mW against 282.15 mW of standard cells) on the final netlists of both levels with their extracted parasitics (run idle-power-06, on engine-route-19 and the partition of reasm-route-10; 22.31 of 281.95 mW, also 7.9%, on the clean build's engine-route-20 and reasm-route-11, idle-power-07); 8.8% on engine-route-07 (idle-power-03), 8.6% on engine-route-01 (idle-power-02) and 9.4% on the synthesized netlists (idle-power-01)
+     - idle 7.9% of workload (22.35 mW against 282.15 mW of standard cells) on the final netlists of both levels with their extracted parasitics (run idle-power-06, on engine-route-19 and the partition of reasm-route-10; 22.31 of 281.95 mW, also 7.9%, on the clean build's engine-route-20 and reasm-route-11, idle-power-07, and 22.31 of 281.94 mW on engine-route-21, idle-power-08); 8.8% on engine-route-07 (idle-power-03), 8.6% on engine-route-01 (idle-power-02) and 9.4% on the synthesized netlists (idle-power-01)
    * - R10
      - The SRAM's clock-to-output at the slow corner leaves about 0.65 ns for 1.5 to 2.3 mm of
        wire from a bank to the re-encapsulator.

@@ -197,8 +197,9 @@ Top ports
 
 The core ports are timed on the clock at ``core_clk_out``, which the router and the modulator
 use. Its insertion delay from the selected core clock port, rising edge, on the routed top of
-engine-route-20, the clean build of ``make signoff``, with extracted parasitics
-(``scripts/clock_out_latency.tcl``; engine-route-19 read 0.946 ns, engine-route-17 0.959 ns and
+engine-route-21, the clean build of ``make signoff`` with its clock pin move and metal patch, with
+extracted parasitics (``scripts/clock_out_latency.tcl``; engine-route-20 read 0.955 ns,
+engine-route-19 0.946 ns, engine-route-17 0.959 ns and
 engine-route-10 1.122 ns at the slow corner, the latter before the clock muxes' side
 cells moved behind their own buffer):
 
@@ -210,13 +211,13 @@ cells moved behind their own buffer):
      - typical
      - fast
    * - func_w (from ``core_fast_clk``)
-     - 0.955 ns
-     - 0.599 ns
-     - 0.394 ns
+     - 0.959 ns
+     - 0.602 ns
+     - 0.396 ns
    * - func_n (from ``core_slow_clk``)
-     - 0.969 ns
-     - 0.608 ns
-     - 0.399 ns
+     - 0.965 ns
+     - 0.606 ns
+     - 0.398 ns
 
 The router's and the modulator's trees are balanced to it at chip level. The engine's own core
 registers see the clock later, 4.29 ns on average for the top's registers at the slow corner in func_w

@@ -55,6 +55,7 @@ engine-route-18  gse_engine  cfc5323  routed, ECO 4, GDS  +0.1860   0.000     +0
 engine-route-19  gse_engine  c7d3108  routed, ECO 4, GDS  +0.1954   0.000     +0.0848    0         0           1,314,300
 reasm-route-11   gse_reasm   0ec7d6e  routed, ECO 3, GDS  +0.0871   0.000     +0.0729    0         0           1,055,530
 engine-route-20  gse_engine  0ec7d6e  routed, ECO 4, GDS  +0.1600   0.000     +0.0659    0         1 (M2.b)    1,315,430
+engine-route-21  gse_engine  a0cc8b7  routed, ECO 4, GDS  +0.0882   0.000     +0.0689    0         0           1,315,540
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -156,6 +157,13 @@ PASS (``reasm-route-11.rst``). Under 0ec7d6e's Makefile the top's sign-off did n
 the partition's failed run, and ran by the same command beside the own checks; it ends in
 SIGNOFF FAIL on one clock pin's slew at the typical corner and one Metal2 DRC marker, both in
 ``tb/pending`` (``engine-route-20.rst``).
+engine-route-21 takes that build's folder forward at the head's scripts, each stage from its
+stamp (10 threads): the round of hold alone again with its clock pin move (0066309), the finish
+stage with the top's metal patch (9c23c56) and the GDS without dates (a0cc8b7). The partition's
+finish ran again on an unchanged database, and its whole sign-off ran again on the new stream
+(SIGNOFF PASS, the figures of reasm-route-11). The top's first whole run failed only on the two
+pending rows, which had nothing left to hold; with the rows removed, its second whole run ends in
+SIGNOFF PASS, 30 checks (``engine-route-21.rst``).
 ``engine-tree-01.rst`` records the trials of the top's clock tree, which stopped after the tree.
 
 ``floorplan-check.rst`` records the floorplan check and the CI placement run failing on bad
@@ -234,6 +242,15 @@ flat-14        both        0ec7d6e  final (engine-route-20)          targets, fl
                                                                      every mode and corner: shift hold +0.016 ns
                                                                      fast, skew 0.571 ns slow, insertion
                                                                      4.557 ns slow
+xcheck-10      both        a0cc8b7  final (engine-route-21)          no unknown control output after reset
+scan-sim-10    both        a0cc8b7  final (engine-route-21)          all 20 chains intact, 3,420 shift cycles;
+                                                                     partition alone 4 chains, 2,509 cycles
+idle-power-08  both        a0cc8b7  final with parasitics            idle 22.31 mW, 7.9% of workload (281.94 mW)
+                                    (engine-route-21)
+flat-15        both        a0cc8b7  final (engine-route-21)          targets, flat timing and clock tree pass in
+                                                                     every mode and corner: shift hold +0.009 ns
+                                                                     fast, skew 0.519 ns slow, insertion
+                                                                     4.551 ns slow
 =============  ==========  =======  ===============================  ==========================================
 
 The records of xcheck-01, scan-sim-01 and idle-power-01 each show their check failing on a bad

@@ -67,3 +67,8 @@ shift   fast    +13.642  the same                                +0.0797  u_egre
 Against reasm-route-10 (the older ECO on reasm-route-07's tree and routing): setup +0.0871 ns
 against +0.0929 ns, hold +0.0729 ns against +0.0569 ns, power 43.10 mW in both, wire length
 3.567 m against 3.577 m. The layout picture is ``reasm-route-11_final.png``.
+
+A third whole run (engine-route-21's session, ``-j 14``, 34 minutes) judged the same partition
+after its finish stage ran again at 9c23c56 and a0cc8b7: the database equal by hash, the GDS
+written without dates. It ends in SIGNOFF PASS with 28 checks passing, ``record`` among them
+against the rows above (setup +0.0871 ns, hold +0.0729 ns, 43.10 mW).

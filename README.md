@@ -10,23 +10,21 @@ each) stand in a row along the north edge, and the top level (`gse_engine`) with
 buffer, router interface, beam queues, re-encapsulator and APB registers fills the band beneath.
 The design holds 20 SRAMs of the kit.
 
-![Routed top level](runs/engine-route-19_final.png)
+![Routed top level](runs/engine-route-21_final.png)
 
-The picture is the routed top level of run engine-route-19: the four
+The picture is the routed top level of run engine-route-21: the four
 partitions' abstracts along the north edge, the top's logic in the band beneath and the
 packet-buffer banks on the south edge. The routed partition of reasm-route-04 is in
 `runs/gse_reasm_routed.png`.
 
 ## Status
 
-The partition ends in **SIGNOFF PASS** in whole `signoff run`s both on the clean build of
-`make signoff` at 0ec7d6e (reasm-route-11) and on reasm-route-10; the top ends in **SIGNOFF PASS**
-on engine-route-19 (and engine-route-18), built in copied trees on reasm-route-10, and in
-**SIGNOFF FAIL** on the clean build's top (engine-route-20), with two misses listed in
-`tb/pending`: one clock pin's slew, 157.24 ps against 150 ps at the typical corner, and one
-Metal2 DRC marker, a corner-to-corner space of 0.2099 um against 0.21 um. Every own check passes
-on both. Also open in `tb/pending`: `make signoff` has not yet run in one piece at one thread
-count, and the specification's cell limit differs from the requirements' estimate.
+Both levels of the clean build of `make signoff` end in **SIGNOFF PASS** in whole `signoff
+run`s: the partition (reasm-route-11) and the top (engine-route-21, the clean build's top taken
+forward at the head's scripts). The top also passed on engine-route-19 and -18, built in copied
+trees on reasm-route-10. Every own check passes on both. Open in `tb/pending`: `make signoff`
+has not yet run in one piece at one thread count, since the whole build takes longer than one
+working session, and the specification's cell limit differs from the requirements' estimate.
 
 - **Clean build** (reasm-route-11 and engine-route-20: a fresh clone of 0ec7d6e with an empty
   build folder, `make -j4 signoff NUM_CORES=10 SIGNOFF_CORES=5`, begun at 6 threads in an earlier
@@ -34,13 +32,24 @@ count, and the specification's cell limit differs from the requirements' estimat
   partition's whole run failed only `record` (excepted endpoints 18,010 against 18,012: one
   antenna diode fewer on a reset net), and its second whole run with `--record` passes 27
   checks: setup +0.0871 ns, hold +0.0729 ns in every mode and corner, power 43.10 mW, IR 0.036%
-  (`runs/reasm-route-11.rst`). The top's whole run passes 27 checks and fails `clocks` and `drc`
-  as above: setup +0.1600 ns, hold +0.0659 ns, power 258.4 mW, IR 0.126% VDD, 0.148% VSS
-  (`runs/engine-route-20.rst`). The make target's own checks pass: flat timing (shift hold
-  +0.016 ns), flat clock tree (skew 0.571 ns, insertion 4.557 ns), targets, idle power 7.9%,
-  the four-state check and the scan shift simulation (flat-14, idle-power-07, xcheck-09,
-  scan-sim-09). Under 0ec7d6e's Makefile the top's sign-off did not start after the partition's
-  failed run and ran by its own command; 61d6f7b makes it run whatever the partition's verdict.
+  (`runs/reasm-route-11.rst`). The top's whole run (engine-route-20) passed 27 checks and
+  failed `clocks` on one register clock pin's slew (157.24 ps against 150 ps at the typical
+  corner) and `drc` on one Metal2 M2.b notch within one net (0.2099 um against 0.21 um)
+  (`runs/engine-route-20.rst`).
+- **Top of the clean build, closed** (engine-route-21, `runs/engine-route-21.rst`): the round
+  of hold alone now moves a register clock pin over 0.17 ns of slow-corner slew to the nearest
+  tree buffer that its net drives (`flow/scripts/clock_pin_slew.tcl`; it moved
+  `u_reencap.evt_reencap[1]` 38.4 um to a leaf buffer of its tree), and the finish stage draws
+  the level's list of metal patches, each checked against the net's own wires
+  (`flow/scripts/metal_patches.tcl`, `flow/gse_engine/metal_patches.tcl`: one Metal2 rectangle
+  that fills the notch). Both ran from their stamps in the clean build's folder at 10 threads;
+  the GDS is now written without dates, and the partition's whole run on its new stream ends
+  in SIGNOFF PASS again with the same figures. The top's whole run ends in **SIGNOFF PASS**, 30
+  checks: setup +0.0882 ns, hold +0.0689 ns in every mode and corner, power 258.4 mW, IR 0.126%
+  VDD and 0.148% VSS, no register clock pin over 150 ps, no DRC marker. The own checks of
+  `make signoff`, run by their own commands in the same tree, pass: flat timing (func_w setup +0.088 ns, shift hold +0.009 ns), flat
+  clock tree (skew 0.519 ns, insertion 4.551 ns), targets, idle power 7.9%, the four-state
+  check and the scan shift simulation (flat-15, idle-power-08, xcheck-10, scan-sim-10).
 - **RTL freeze.** The RTL was frozen at commit d33ef65, which every run up to engine-route-04
   used. Two changes came after it, each with a report as its reason: 462141d splits the top's
   counter update over two core cycles, since 745 of the 780 worst endpoints at the top's global
@@ -62,7 +71,10 @@ count, and the specification's cell limit differs from the requirements' estimat
   round repairs the shift mode's hold before it routes again (eco-trial-02; the shift pass in the
   later rounds since 3aeb6d6), and both levels run that round a third time, the top's with a
   buffer beside each slow driver of a failing path; at the top a last round repairs hold alone,
-  with 0.10 ns at the SRAM inputs (`flow/scripts/eco_hold.tcl`). In the first round the top's
+  with 0.10 ns at the SRAM inputs (`flow/scripts/eco_hold.tcl`), after it moves any register
+  clock pin over 0.17 ns of slow-corner slew to a tree buffer beside it
+  (`flow/scripts/clock_pin_slew.tcl`). The finish stage draws the level's metal patches, if it
+  has a list (`flow/scripts/metal_patches.tcl`), and the GDS is written without dates. In the first round the top's
   clock tree is balanced once more on the routed extraction (`flow/gse_engine/eco_clock.tcl`),
   SRAM constant inputs get tie cells beside their pins, SRAM inputs that are far from their
   driver or slow get a buffer beside the pin, and delay cells on paths with less than 0.5 ns of
@@ -113,14 +125,14 @@ count, and the specification's cell limit differs from the requirements' estimat
 | Header to context decision | 6 core cycles | 5 cycles, RTL assertion on every lookup | bench, d33ef65 |
 | CRC-32 update of a 64-bit word | 1 cycle | one-cycle unit, RTL assertion against a byte-serial reference | bench, d33ef65 |
 | Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.3% | signoff coverage on 2f30508 (top) and in the partition's run of engine-route-07's tree |
-| Setup, slow corner with OCV, all modes | 0 ns | partition met, +0.0871 ns (reasm-route-11), +0.093 ns (reasm-route-10); top met, +0.1600 ns (engine-route-20), +0.1954 ns (engine-route-19); flat over both levels +0.160 ns (flat-14), +0.103 ns (flat-13) | whole `signoff run`s of reasm-route-11 and engine-route-20 (clean build, 0ec7d6e), reasm-route-10 (ba8515c) and engine-route-19 (ECO at c7d3108); flat-14, flat-13 |
-| Hold, all corners and modes | 0 ns | partition met, +0.0729 ns (reasm-route-11), +0.057 ns (reasm-route-10); top met, +0.0659 ns (engine-route-20), +0.0848 ns (engine-route-19); flat over both levels +0.016 ns in shift and +0.073 ns in func_w and func_n at the fast corner (flat-14; +0.015 and +0.057 ns in flat-13) | reasm-route-11, engine-route-20, reasm-route-10, engine-route-19, flat-14, flat-13 |
-| Static IR drop per rail | 1.5% a level | partition 0.036% (reasm-route-11), 0.037% (reasm-route-10); top 0.126% (VDD), 0.148% (VSS) (engine-route-20), 0.127% and 0.146% (engine-route-19) | `signoff run` of reasm-route-11, engine-route-20, reasm-route-10 and engine-route-19 |
-| Idle standard-cell power | at most 15% of workload | 7.9% on the final netlists with parasitics (22.31 of 281.95 mW; 22.35 of 282.15 mW on engine-route-19) | idle-power-07 on engine-route-20, idle-power-06 on engine-route-19 |
-| Core skew | 0.6 ns | 0.571 ns slow in func_w, func_n and shift, 0.401 ns typical, 0.301 ns fast, flat over both levels (engine-route-20); 0.592 ns slow on engine-route-19; 0.600 ns slow on engine-route-18, over the limit by under 0.5 ps | flat-14 on engine-route-20, flat-13 on engine-route-19, flat-12 on engine-route-18 |
-| Insertion delay from the core clock port | 5.1 ns | 4.543 ns slow, 2.946 ns typical, 2.039 ns fast (func_w); 4.557 ns slow in func_n, 4.212 ns slow in shift (2.741 typical, 1.907 fast) on engine-route-20; at most 4.545 ns on engine-route-19 | flat-14 on engine-route-20, flat-13 on engine-route-19 |
-| Utilization at floorplan | 52% at each level | partition 52.3%, top's own area 52.3% (68.4% and 72.5% final) | targets check on engine-route-20 (flat-14) |
-| Channels between partitions | under 30 um | 24.96 um | targets check on engine-route-20 (flat-14) |
+| Setup, slow corner with OCV, all modes | 0 ns | partition met, +0.0871 ns (reasm-route-11), +0.093 ns (reasm-route-10); top met, +0.0882 ns (engine-route-21), +0.1600 ns (engine-route-20), +0.1954 ns (engine-route-19); flat over both levels +0.088 ns (flat-15), +0.160 ns (flat-14) | whole `signoff run`s of reasm-route-11 (clean build, 0ec7d6e; again on its undated GDS), engine-route-21 (a0cc8b7), engine-route-20 (0ec7d6e), reasm-route-10 (ba8515c) and engine-route-19 (ECO at c7d3108); flat-15, flat-14 |
+| Hold, all corners and modes | 0 ns | partition met, +0.0729 ns (reasm-route-11), +0.057 ns (reasm-route-10); top met, +0.0689 ns (engine-route-21), +0.0659 ns (engine-route-20), +0.0848 ns (engine-route-19); flat over both levels +0.009 ns in shift and +0.073 ns in func_w and func_n at the fast corner (flat-15; +0.016 and +0.073 ns in flat-14) | reasm-route-11, engine-route-21, engine-route-20, reasm-route-10, engine-route-19, flat-15, flat-14 |
+| Static IR drop per rail | 1.5% a level | partition 0.036% (reasm-route-11), 0.037% (reasm-route-10); top 0.126% (VDD), 0.148% (VSS) (engine-route-21 and engine-route-20), 0.127% and 0.146% (engine-route-19) | `signoff run` of reasm-route-11, engine-route-21, engine-route-20, reasm-route-10 and engine-route-19 |
+| Idle standard-cell power | at most 15% of workload | 7.9% on the final netlists with parasitics (22.31 of 281.94 mW; 22.31 of 281.95 mW on engine-route-20; 22.35 of 282.15 mW on engine-route-19) | idle-power-08 on engine-route-21, idle-power-07 on engine-route-20, idle-power-06 on engine-route-19 |
+| Core skew | 0.6 ns | 0.519 ns slow in func_w, func_n and shift, 0.345 ns typical, 0.273 ns fast, flat over both levels (engine-route-21); 0.571 ns slow on engine-route-20; 0.592 ns slow on engine-route-19; 0.600 ns slow on engine-route-18, over the limit by under 0.5 ps | flat-15 on engine-route-21, flat-14 on engine-route-20, flat-13 on engine-route-19, flat-12 on engine-route-18 |
+| Insertion delay from the core clock port | 5.1 ns | 4.545 ns slow, 2.947 ns typical, 2.040 ns fast (func_w); 4.551 ns slow in func_n, 4.216 ns slow in shift (2.744 typical, 1.909 fast) on engine-route-21; at most 4.557 ns on engine-route-20 | flat-15 on engine-route-21, flat-14 on engine-route-20 |
+| Utilization at floorplan | 52% at each level | partition 52.3%, top's own area 52.3% (68.4% and 72.5% final) | targets check on engine-route-21 (flat-15) |
+| Channels between partitions | under 30 um | 24.96 um | targets check on engine-route-21 (flat-15) |
 
 Sizes: the partition synthesizes to about 35,000 logic cells and the top's own logic to 39,758
 (BEAM_QUEUE_DEPTH = 4, the allowed depth nearest the planned size), against 16,000 planned for
