@@ -205,15 +205,18 @@ ifeq ($(LEVEL),gse_engine)
 GDS_FILES += $(dir $(BUILD))gse_reasm/final.gds
 endif
 
+# The LEFs that KLayout reads with a DEF: for the stream, and for the finish stage's notch patches.
+export GDS_LEFS = $(TECH_LEF) $(SC_LEF) $(filter-out %/abstract/gse_reasm.lef,$(ADDITIONAL_LEFS)) $(PARTITION_LEF)
+
 $(BUILD)/finish.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/finish.tcl $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/metal_patches.tcl $(wildcard $(LEVEL_SCRIPTS)/metal_patches.tcl),GDS_FILES FINISH_INPUT)
+	$(call stamp,$(SCRIPTS)/finish.tcl $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/notch_patches.tcl $(SCRIPTS)/notch_patches.py,GDS_FILES FINISH_INPUT GDS_LEFS)
 
 $(BUILD)/final.odb: $(BUILD)/$(FINISH_INPUT) $(BUILD)/finish.stamp
 	$(call run_stage,$(SCRIPTS)/finish.tcl,finish)
 
 $(BUILD)/klayout.lyt: $(KLAYOUT_TECH_FILE) $(PARTITION_LEF)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(TECH_LEF) $(SC_LEF) $(filter-out %/abstract/gse_reasm.lef,$(ADDITIONAL_LEFS)) $(PARTITION_LEF) --reference-dir $(BUILD) \
+	  --lef-files $(GDS_LEFS) --reference-dir $(BUILD) \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt $(filter %/gse_reasm/final.gds,$(GDS_FILES))

@@ -6,17 +6,17 @@ if {[info exists ::env(FINISH_INPUT)]} {
 source flow/scripts/load.tcl
 source flow/scripts/clock_report.tcl
 
-# METAL PATCHES of the level's list, if it has one (metal_patches.tcl).
-if {[file exists flow/$::env(LEVEL)/metal_patches.tcl]} {
-  source flow/scripts/metal_patches.tcl
-  source flow/$::env(LEVEL)/metal_patches.tcl
-  apply_metal_patches $METAL_PATCHES
-}
+# NOTCH PATCHES: the places within a net that the router leaves under a layer's space or notch
+# rule, found on this routing and filled with the net's own metal (notch_patches.tcl).
+source flow/scripts/notch_patches.tcl
+apply_notch_patches
 
 # DATABASE, DEF AND NETLIST
-# The router's patches go with extraction, so the database and DEF are written first.
-write_db $::env(BUILD)/final.odb
+# The router's patches go with extraction, so the database and DEF are written first; the DEF is
+# measured again before the database is written, so that a place left stops the stage without it.
 write_def $::env(BUILD)/final.def
+confirm_notch_patches $::env(BUILD)/final.def
+write_db $::env(BUILD)/final.odb
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(BUILD)/final.v
 write_sdc -no_timestamp $::env(BUILD)/final.sdc
 

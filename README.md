@@ -39,10 +39,9 @@ working session, and the specification's cell limit differs from the requirement
 - **Top of the clean build, closed** (engine-route-21, `runs/engine-route-21.rst`): the round
   of hold alone now moves a register clock pin over 0.17 ns of slow-corner slew to the nearest
   tree buffer that its net drives (`flow/scripts/clock_pin_slew.tcl`; it moved
-  `u_reencap.evt_reencap[1]` 38.4 um to a leaf buffer of its tree), and the finish stage draws
-  the level's list of metal patches, each checked against the net's own wires
-  (`flow/scripts/metal_patches.tcl`, `flow/gse_engine/metal_patches.tcl`: one Metal2 rectangle
-  that fills the notch). Both ran from their stamps in the clean build's folder at 10 threads;
+  `u_reencap.evt_reencap[1]` 38.4 um to a leaf buffer of its tree), and the finish stage drew
+  a list of metal patches for this one layout (one Metal2 rectangle that fills the notch; since
+  replaced by patches that the finish stage finds on each layout itself). Both ran from their stamps in the clean build's folder at 10 threads;
   the GDS is now written without dates, and the partition's whole run on its new stream ends
   in SIGNOFF PASS again with the same figures. The top's whole run ends in **SIGNOFF PASS**, 30
   checks: setup +0.0882 ns, hold +0.0689 ns in every mode and corner, power 258.4 mW, IR 0.126%
@@ -73,8 +72,12 @@ working session, and the specification's cell limit differs from the requirement
   buffer beside each slow driver of a failing path; at the top a last round repairs hold alone,
   with 0.10 ns at the SRAM inputs (`flow/scripts/eco_hold.tcl`), after it moves any register
   clock pin over 0.17 ns of slow-corner slew to a tree buffer beside it
-  (`flow/scripts/clock_pin_slew.tcl`). The finish stage draws the level's metal patches, if it
-  has a list (`flow/scripts/metal_patches.tcl`), and the GDS is written without dates. In the first round the top's
+  (`flow/scripts/clock_pin_slew.tcl`). The finish stage measures the routed layout as the kit's
+  space or notch rule does and fills each place that the router left within one net with a
+  rectangle of the net's own metal (`flow/scripts/notch_patches.tcl`,
+  `flow/scripts/notch_patches.py`; on engine-route-21's routed database it finds the one M2.b
+  place of engine-route-20, drawn there again, and on the final layouts of reasm-route-11 and
+  engine-route-19 none), and the GDS is written without dates. In the first round the top's
   clock tree is balanced once more on the routed extraction (`flow/gse_engine/eco_clock.tcl`),
   SRAM constant inputs get tie cells beside their pins, SRAM inputs that are far from their
   driver or slow get a buffer beside the pin, and delay cells on paths with less than 0.5 ns of
