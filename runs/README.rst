@@ -56,6 +56,7 @@ engine-route-19  gse_engine  c7d3108  routed, ECO 4, GDS  +0.1954   0.000     +0
 reasm-route-11   gse_reasm   0ec7d6e  routed, ECO 3, GDS  +0.0871   0.000     +0.0729    0         0           1,055,530
 engine-route-20  gse_engine  0ec7d6e  routed, ECO 4, GDS  +0.1600   0.000     +0.0659    0         1 (M2.b)    1,315,430
 engine-route-21  gse_engine  a0cc8b7  routed, ECO 4, GDS  +0.0882   0.000     +0.0689    0         0           1,315,540
+reasm-route-12   gse_reasm   8b963f3  routed, ECO 3, GDS  +0.0871   0.000     +0.0729    0         0           1,055,530
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -164,6 +165,12 @@ finish ran again on an unchanged database, and its whole sign-off ran again on t
 (SIGNOFF PASS, the figures of reasm-route-11). The top's first whole run failed only on the two
 pending rows, which had nothing left to hold; with the rows removed, its second whole run ends in
 SIGNOFF PASS, 30 checks (``engine-route-21.rst``).
+reasm-route-12 is the partition of ``make -j4 signoff NUM_CORES=10 SIGNOFF_CORES=5`` in a fresh
+clone of 8b963f3 with an empty build folder, at 10 threads from the start: its routed database,
+GDS and views are equal byte for byte to reasm-route-11's, and its whole run in the make ends in
+SIGNOFF PASS, 28 checks (``reasm-route-12.rst``). The top of the same make is engine-route-22.
+``notch-01.rst`` records the finish stage's notch patches, found on each routed layout
+(8b963f3), in place of 9c23c56's list for one layout.
 ``engine-tree-01.rst`` records the trials of the top's clock tree, which stopped after the tree.
 
 ``floorplan-check.rst`` records the floorplan check and the CI placement run failing on bad
