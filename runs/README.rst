@@ -57,6 +57,7 @@ reasm-route-11   gse_reasm   0ec7d6e  routed, ECO 3, GDS  +0.0871   0.000     +0
 engine-route-20  gse_engine  0ec7d6e  routed, ECO 4, GDS  +0.1600   0.000     +0.0659    0         1 (M2.b)    1,315,430
 engine-route-21  gse_engine  a0cc8b7  routed, ECO 4, GDS  +0.0882   0.000     +0.0689    0         0           1,315,540
 reasm-route-12   gse_reasm   8b963f3  routed, ECO 3, GDS  +0.0871   0.000     +0.0729    0         0           1,055,530
+engine-route-22  gse_engine  8b963f3  routed, ECO 4, GDS  not run   not run   not run    0         not run     not read
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -168,7 +169,10 @@ SIGNOFF PASS, 30 checks (``engine-route-21.rst``).
 reasm-route-12 is the partition of ``make -j4 signoff NUM_CORES=10 SIGNOFF_CORES=5`` in a fresh
 clone of 8b963f3 with an empty build folder, at 10 threads from the start: its routed database,
 GDS and views are equal byte for byte to reasm-route-11's, and its whole run in the make ends in
-SIGNOFF PASS, 28 checks (``reasm-route-12.rst``). The top of the same make is engine-route-22.
+SIGNOFF PASS, 28 checks (``reasm-route-12.rst``). The top of the same make, engine-route-22,
+reached GDS and views with every routed database equal byte for byte to engine-route-21's and
+its own notch patch; the make was stopped in its sign-off at the end of the working session
+(``engine-route-22.rst``).
 ``notch-01.rst`` records the finish stage's notch patches, found on each routed layout
 (8b963f3), in place of 9c23c56's list for one layout.
 ``engine-tree-01.rst`` records the trials of the top's clock tree, which stopped after the tree.

@@ -49,7 +49,11 @@ around the patch find no place, as on engine-route-21's stream.
 Sign-off's drc check on that copy (``signoff run --only drc``): the first run, at 4 jobs beside
 the clean build below and a layout comparison of the two streams, lost its deck runs to the
 machine's memory (``klayout exited with -9``; the kernel's log names the killed KLayout
-processes) and failed for that reason alone. A second run at 2 jobs followed (below).
+processes) and failed for that reason alone. A second run at 2 jobs, with its processes marked
+first in line for the kernel's memory limit, lost its combined extra deck the same way beside
+the clean build's third ECO round and a CI run, and was stopped before its back-end deck ended.
+The clean build's top (engine-route-22) wrote a stream equal byte for byte to this copy's, so
+its own sign-off run judges the patch.
 
 The partition of the clean build that began at 8b963f3 (reasm-route-12) ran the new finish
 stage: no place on any layer, and a stream equal byte for byte to reasm-route-11's.

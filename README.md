@@ -22,10 +22,21 @@ packet-buffer banks on the south edge. The routed partition of reasm-route-04 is
 Both levels of the clean build of `make signoff` end in **SIGNOFF PASS** in whole `signoff
 run`s: the partition (reasm-route-11) and the top (engine-route-21, the clean build's top taken
 forward at the head's scripts). The top also passed on engine-route-19 and -18, built in copied
-trees on reasm-route-10. Every own check passes on both. Open in `tb/pending`: `make signoff`
-has not yet run in one piece at one thread count, since the whole build takes longer than one
-working session, and the specification's cell limit differs from the requirements' estimate.
+trees on reasm-route-10. Every own check passes on both. A clean build in one make at one thread
+count (reasm-route-12 and engine-route-22, 8b963f3) has built both levels to GDS and views and
+passed the partition's whole sign-off; the top's whole sign-off and the own checks of that make
+have not yet run. Open in `tb/pending`: that make's remaining steps, and the specification's
+cell limit, which differs from the requirements' estimate.
 
+- **Clean build in one make** (reasm-route-12 and engine-route-22: a fresh clone of 8b963f3
+  with an empty build folder, `make -j4 signoff NUM_CORES=10 SIGNOFF_CORES=5`, 10 threads from
+  the start). The partition reached GDS and views in 80 minutes; its whole sign-off in the make
+  ends in **SIGNOFF PASS**, 28 checks (setup +0.0871 ns, hold +0.0729 ns, 43.10 mW), and its
+  routed database, GDS and views are equal byte for byte to reasm-route-11's. The top reached
+  GDS and views in 4 hours 31 minutes from the make's start; each of its routed databases, from
+  the route to the round of hold alone, is equal byte for byte to engine-route-21's, and its finish stage found
+  and filled the one M2.b place by itself (`runs/notch-01.rst`). The make was stopped at the
+  end of the working session in the top's sign-off (`runs/engine-route-22.rst`).
 - **Clean build** (reasm-route-11 and engine-route-20: a fresh clone of 0ec7d6e with an empty
   build folder, `make -j4 signoff NUM_CORES=10 SIGNOFF_CORES=5`, begun at 6 threads in an earlier
   session and continued from the stages' stamps): both levels routed with GDS and views. The
