@@ -49,7 +49,16 @@ Sign-off
 
 Not yet complete. The make's top sign-off (5 jobs) and its own checks started at +271 min, after
 the partition's whole run (SIGNOFF PASS, ``reasm-route-12``), and were stopped with the make at
-the end of the working session. The make goes on in its folder from the stages' stamps; no file
+the end of the working session. By then these own checks of the make had ended:
+
+* targets: TARGETS PASS (utilization 52.3% at the floorplan, 68.4% and 72.5% final; channels
+  24.96, 10.08 and 27.78 um);
+* flat timing in every mode and corner: FLAT TIMING PASS (func_w setup +0.088 ns slow, hold
+  +0.073 ns fast; shift hold +0.009 ns fast);
+* four-state check: XCHECK PASS (1200 samples over 5.0 us after reset);
+* scan shift: SCAN PASS on the partition's 4 chains (2509 shift cycles) and the top's 20 (3420);
+* clock tree, func_w: insertion 4.545 ns and skew 0.519 ns at the slow corner, PASS at all three
+  corners; the other modes and idle power had not ended. The make goes on in its folder from the stages' stamps; no file
 that a stage reads has changed. Since every database up to the round of hold alone equals
 engine-route-21's, whose sign-off and own checks pass (``engine-route-21.rst``), the open
 question is the new patch alone: no whole ``drc`` run has yet ended on this stream (two runs on
