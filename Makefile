@@ -64,7 +64,7 @@ SIGNOFF ?= signoff
 signoff:
 	$(MAKE) -k signoff-steps
 
-signoff-steps: signoff-reasm signoff-engine signoff-own signoff-xcheck signoff-scan
+signoff-steps: signoff-reasm signoff-engine signoff-own signoff-xcheck signoff-scan handoff
 
 signoff-reasm-run: reasm-final
 	mkdir -p $(OUT)/signoff
@@ -91,14 +91,17 @@ signoff-scan: engine-final
 	$(MAKE) scan-sim REASM_SCAN_DB=$(BUILD_ROOT)/gse_reasm/final.odb ENGINE_SCAN_DB=$(BUILD_ROOT)/gse_engine/final.odb
 
 # HAND-OFF VIEWS
-# GDS, abstract, Liberty for each corner, netlist, parasitics and the constraints of every mode.
+# GDS, abstract, Liberty for each corner with the arcs of every mode, netlist, parasitics, and
+# each mode's constraints written flat on the final layout, each seen to load beside the netlist
+# and the views alone.
 HANDOFF = $(OUT)/handoff
 handoff: engine-final
 	for level in gse_reasm gse_engine; do \
+	  $(BACKEND) LEVEL=$$level BUILD=$(BUILD_ROOT)/$$level handoff_sdc || exit 1; \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  cp $(BUILD_ROOT)/$$level/final.gds $(BUILD_ROOT)/$$level/final.v $(BUILD_ROOT)/$$level/final.spef $(HANDOFF)/$$level/ && \
 	  cp $(BUILD_ROOT)/$$level/views/$$level.lef $(BUILD_ROOT)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ && \
-	  cp constraints/$$level/*.sdc constraints/port_settings.tcl $(HANDOFF)/$$level/ || exit 1; \
+	  cp $(foreach mode,func_w func_n shift,$(BUILD_ROOT)/$$level/views/$${level}_$(mode).sdc) $(HANDOFF)/$$level/ || exit 1; \
 	done
 	ls -l $(HANDOFF)/*
 

@@ -10,7 +10,7 @@ endif
 include flow/stages.mk
 .DEFAULT_GOAL := final
 
-.PHONY: cts global_route route eco final views final_picture
+.PHONY: cts global_route route eco final views final_picture handoff_sdc
 
 cts: $(BUILD)/7_cts.odb
 global_route: $(BUILD)/8_global_route.odb
@@ -232,12 +232,35 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt $(filter %/gse_reasm
 # One session a corner, so that each Liberty view keeps its own clock-to-output.
 VIEW_CORNERS = slow typ fast
 
-$(BUILD)/views/$(DESIGN_NAME).lef: $(BUILD)/final.odb $(SCRIPTS)/views.tcl $(SCRIPTS)/outline_obstructions.tcl $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/load.tcl $(SDC_FILE)
+$(BUILD)/views/$(DESIGN_NAME).lef: $(BUILD)/final.odb $(SCRIPTS)/views.tcl $(SCRIPTS)/outline_obstructions.tcl $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/load.tcl constraints/$(LEVEL)/views.sdc
 	@mkdir -p $(BUILD)/views $(BUILD)/logs
 	for corner in $(VIEW_CORNERS); do \
 	  CORNERS=$$corner $(OPENROAD) $(SCRIPTS)/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
 	test -f $@
+
+# HAND-OFF CONSTRAINTS
+# Each mode's SDC, written flat on the final layout at the slow corner, where the port budgets'
+# reference registers are chosen.
+HANDOFF_MODES = func_w func_n shift
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(BUILD)/views/$(DESIGN_NAME)_$(mode).sdc)
+handoff_sdc: $(HANDOFF_SDC)
+
+$(BUILD)/views/$(DESIGN_NAME)_%.sdc: $(BUILD)/final.odb $(SCRIPTS)/handoff_sdc.tcl $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/load.tcl constraints/port_settings.tcl constraints/$(LEVEL)/%.sdc constraints/$(LEVEL)/ports.toml
+	@mkdir -p $(BUILD)/views $(BUILD)/logs
+	CORNERS=slow HANDOFF_MODE=$* $(OPENROAD) $(SCRIPTS)/handoff_sdc.tcl > $(BUILD)/logs/handoff_sdc_$*.log 2>&1
+	test -f $@
+
+# Each hand-off SDC must load beside the hand-off netlist and views with no other file: a
+# warning or an error in the session fails the target.
+HANDOFF_LOADED = $(foreach mode,$(HANDOFF_MODES),$(BUILD)/views/$(DESIGN_NAME)_$(mode).loaded)
+handoff_sdc: $(HANDOFF_LOADED)
+
+$(BUILD)/views/$(DESIGN_NAME)_%.loaded: $(BUILD)/views/$(DESIGN_NAME)_%.sdc $(SCRIPTS)/handoff_load.tcl $(VIEWS)
+	HANDOFF_SDC=$< HANDOFF_NETLIST=$(BUILD)/final.v sta -no_init -exit $(SCRIPTS)/handoff_load.tcl > $(BUILD)/logs/handoff_load_$*.log 2>&1
+	! grep -E '^(\[)?(Warning|Error|ERROR|WARNING)' $(BUILD)/logs/handoff_load_$*.log
+	grep -q '^hand-off constraints:' $(BUILD)/logs/handoff_load_$*.log
+	touch $@
 
 # LAYOUT PICTURE OF THE FINAL DATABASE
 $(BUILD)/reports/final.png: $(BUILD)/final.odb $(SCRIPTS)/picture.tcl $(SCRIPTS)/picture_view.tcl

@@ -173,6 +173,8 @@ SIGNOFF PASS, 28 checks (``reasm-route-12.rst``). The top of the same make, engi
 reached GDS and views with every routed database equal byte for byte to engine-route-21's and
 its own notch patch; the make was stopped in its sign-off at the end of the working session
 (``engine-route-22.rst``).
+``handoff-01.rst`` records the views of every mode and the flat hand-off constraints, tried on the
+partition's synthesized netlist, and their load check failing on a bad input.
 ``notch-01.rst`` records the finish stage's notch patches, found on each routed layout
 (8b963f3), in place of 9c23c56's list for one layout.
 ``engine-tree-01.rst`` records the trials of the top's clock tree, which stopped after the tree.

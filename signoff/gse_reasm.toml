@@ -97,7 +97,7 @@ workload = "test=workload_w"
 mode = "func_w"
 
 # The kit's SRAM views give A_DOUT a maximum capacitance of 6.4e-14 pF, a unit slip for the
-# 0.064 pF that their own load tables reach; the pins are held to the SDC's limits instead.
+# 0.064 pF that their own load tables reach. Every mode's SDC sets 0.064 pF on these pins.
 [[timing.macro_pin]]
 name = ["*u_macro/A_DOUT*"]
 reason = "the SRAM view's output capacitance limit is a unit slip below its own load tables"

@@ -30,6 +30,11 @@ set_case_analysis 0 [get_pins u_dmd_test_mux.enable1_q*/Q]
 
 set_port_drivers_and_loads $ports $mode
 
+# SRAM READ PORTS
+# The flow's SRAM views give A_DOUT a capacitance limit of 6.4e-14 pF where the load tables end
+# at 0.064 pF, so the read ports are held to the tables' end here.
+set_max_capacitance 0.064 [get_pins *u_macro/A_DOUT*]
+
 # CARRIER INPUTS
 set dmd [at_mean_arrival dmd_clk]
 set carrier_inputs [get_ports car_*]

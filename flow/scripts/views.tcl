@@ -5,7 +5,9 @@ proc set_driving_cell {args} {}
 
 set ::clock_tree_built 1
 set input $::env(BUILD)/final.odb
-set mode func_w
+# The views serve every mode: constraints/LEVEL/views.sdc puts a clock on each clock port and
+# selects no mode, so the arcs of func_w, func_n and shift all stand in one view.
+set mode views
 source flow/scripts/load.tcl
 source flow/scripts/via_resistance.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -168,8 +168,8 @@ global placement with the floorplan and scan check (`flow/ci_place.sh`), and `si
 | `make model` | The two Murphi models of the fragment protocol and the context pipeline (about 3 minutes) |
 | `make -f flow/flow.mk engine-place` | Synthesis, outline, floorplan, scan, power grid and placement of both levels |
 | `make reasm-final`, `make engine-final` | Clock tree, routing, ECO, fill, GDS and timing views of the partition, then of the top |
-| `make -j4 signoff` | Both levels from a clean checkout to GDS, `signoff run` at both levels (the partition's beside the top's stages; the top's whatever the partition's verdict), then the own checks, the four-state check and the scan shift simulation on the final databases, side by side; every step runs, and the target fails at the end if any failed |
-| `make handoff` | GDS, abstract, Liberty for each corner, netlist, SPEF and constraints of both levels in `build/handoff/` |
+| `make -j4 signoff` | Both levels from a clean checkout to GDS, `signoff run` at both levels (the partition's beside the top's stages; the top's whatever the partition's verdict), then the own checks, the four-state check, the scan shift simulation on the final databases and the hand-off, side by side; every step runs, and the target fails at the end if any failed |
+| `make handoff` | GDS, abstract, netlist and SPEF of both levels in `build/handoff/`, with a Liberty view for each corner that holds the arcs of every mode (written from `constraints/LEVEL/views.sdc`) and each mode's constraints written flat on the final layout; each SDC is loaded beside the netlist and the views alone, and a warning fails the target |
 | `make -f scripts/signoff_checks.mk TREE=build own-checks` | Own checks: targets, flat timing, flat clock tree (insertion, skew, clock slew), idle power |
 | `make xcheck`, `make scan-sim` | Own checks: four-state reset check, scan shift simulation through every chain |
 
