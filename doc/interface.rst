@@ -195,8 +195,8 @@ Top ports
      - ``scan_clk``
      - chain outputs
 
-The core ports are timed on the clock at ``core_clk_out``, which the router and the modulator
-use. Its insertion delay from the selected core clock port, rising edge, on the routed top of
+``core_clk_out`` carries the selected core clock to the router and the modulator. Its insertion
+delay from the selected core clock port, rising edge, on the routed top of
 engine-route-21, the clean build of ``make signoff`` with its clock pin move and metal patch, with
 extracted parasitics (``scripts/clock_out_latency.tcl``; engine-route-20 read 0.955 ns,
 engine-route-19 0.946 ns, engine-route-17 0.959 ns and
@@ -219,9 +219,14 @@ cells moved behind their own buffer):
      - 0.606 ns
      - 0.398 ns
 
-The router's and the modulator's trees are balanced to it at chip level. The engine's own core
-registers see the clock later, 4.29 ns on average for the top's registers at the slow corner in func_w
-in the flat clock tree check of engine-route-20 (flat-14 in the runs table). Chains 4p to 4p+3 belong to partition p, and chains 16 to 19 to the top's own logic.
+The budgets of the core ports count from the clock at the engine's port registers, not from
+``core_clk_out``. That arrival is 4.29 ns on average for the top's registers at the slow corner in
+func_w, in the flat clock tree check of engine-route-20 (flat-14 in the runs table). The router's
+and the modulator's registers must be balanced to it, which takes about 3.3 ns of tree after
+``core_clk_out`` at the slow corner. A register clocked at ``core_clk_out`` itself would lose
+that time, which in mode W is the whole 40% of the router's budget.
+
+Chains 4p to 4p+3 belong to partition p, and chains 16 to 19 to the top's own logic.
 
 Partition ports
 ---------------
@@ -395,10 +400,12 @@ byte after the label is PDU data. The PDU length (Total Length less protocol typ
 1 to 4,096 bytes, and a start fragment with a longer PDU is dropped as a length error. A start
 fragment or complete packet without data, or a packet whose GSE_Length does not cover its own
 header fields and CRC, is dropped as a length error. A continuation or end fragment may carry no
-data (an end fragment then carries only the CRC). A malformed header drops the rest of its frame.
-A start fragment with label re-use sends no label, so its Total Length and the CRC count no label
-bytes. A restart cut by the frame end counts ``restart`` and ``length_error``, and the old context
-is lost with the new one.
+data (an end fragment then carries only the CRC). A header whose GSE_Length does not cover its
+own fields and CRC, or a start packet with LT=11 and no S=1 packet before it in the frame, drops
+the rest of the frame. Every other length error drops only its packet. A start fragment with label
+re-use sends no label, so its Total Length and the CRC count no label bytes. A restart cut by the
+frame end counts ``restart`` and ``length_error``, and the old context is lost with the new one.
+A collision or an orphan cut by the frame end counts only ``length_error``.
 
 The CRC-32 uses the polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no reflection and no final
 inversion. It covers Total Length, protocol type, label (as sent in the first fragment) and every
@@ -471,7 +478,7 @@ error. Bits marked 0 are ignored on input.
 Beam queue descriptor
 ---------------------
 
-Each beam has a queue of ``BEAM_QUEUE_DEPTH`` (4 to 7, default 6) descriptors.
+Each beam has a queue of ``BEAM_QUEUE_DEPTH`` descriptors, 4 in the engine as built.
 
 .. list-table::
    :header-rows: 1
@@ -513,6 +520,9 @@ padding. The frame rules are:
   when its beam's queue is empty. A frame may therefore be shorter than ``PAYLOAD_b``, and the
   modulator pads it.
 * Beams are served round-robin from frame to frame.
+* A frame's beam and its end are decided when the re-encapsulator plans the packet concerned,
+  which can be up to two packets and five beats ahead of the beat on ``mod_tdata``. A frame
+  takes ``PAYLOAD_b`` when its first packet is planned.
 
 APB registers
 -------------
@@ -573,7 +583,8 @@ APB registers
      - 0
      - [31:0] count of top event k (0..4), wraps
 
-Unused bits read 0 and are ignored on write. Every other address in 0x000 to 0xFFF is unmapped.
+Unused bits read 0 and are ignored on write, except in the range check of ``PAYLOAD_b`` below.
+Every other address in 0x000 to 0xFFF is unmapped.
 
 APB behaviour
 ~~~~~~~~~~~~~
@@ -599,19 +610,20 @@ transfer has at least one wait state. The access phase ends as follows:
    * - read of a counter
      - when the core side has returned a snapshot of that counter
      - 0
-   * - write of a read-only register, of an unmapped address, or of ``PAYLOAD_b`` outside 64 to
-       7,274
+   * - write of a read-only register, of an unmapped address, or of ``PAYLOAD_b`` whose 32-bit
+       value is outside 64 to 7,274
      - second access cycle, no effect
      - 1
    * - read of an unmapped address
      - second access cycle, ``prdata`` 0
      - 1
 
-A core-side write or counter read waits while the core clock is paused or the core is in reset,
-so its wait is not bounded by the APB side alone. After either domain leaves reset, the APB side
-sends every core-side field again, and ``STATUS[1]`` reads 1 until it is done. Reads of
-``TIMEOUT``, ``TICK_*`` and ``PAYLOAD_*`` return the APB copy, which the core side holds once
-``STATUS[1]`` is 0. Rate switches must be at least 1 us apart.
+A transfer whose setup phase falls in the first ``apb_clk`` cycle after ``apb_rst_n`` rises ends
+one cycle later than the table gives. A core-side write or counter read waits while the core
+clock is paused or the core is in reset, so its wait is not bounded by the APB side alone. After
+either domain leaves reset, the APB side sends every core-side field again, and ``STATUS[1]``
+reads 1 until it is done. Reads of ``TIMEOUT``, ``TICK_*`` and ``PAYLOAD_*`` return the APB copy,
+which the core side holds once ``STATUS[1]`` is 0. Rate switches must be at least 1 us apart.
 
 Events and counters
 -------------------
@@ -627,7 +639,7 @@ Events and counters
      - an end fragment's CRC-32 did not match
    * - 2 ``length_error``
      - a PDU or packet was dropped for its length: cut by the frame end, too long, more or fewer
-       bytes than Total Length, a malformed header
+       bytes than Total Length, a header that drops its frame
    * - 3 ``orphan``
      - a continuation or end fragment found no context with its key
    * - 4 ``collision``
@@ -694,13 +706,19 @@ Where requests meet
    * - beam queue
      - A push and a pop in one cycle are both done. A decision for a full queue waits, with
        every decision behind it, and ``rtr_route_ready`` falls once the two port entries are
-       full.
+       full. A beam whose stream is stalled therefore takes its queue of 4, the PDUs that the
+       re-encapsulator has already taken off it, the waiting decision and the two port entries
+       before ``rtr_route_ready`` falls. The re-encapsulator takes PDUs until its packet queue
+       and output stages are full, so how many it holds depends on their length.
    * - route decisions, same handle
      - The first decision takes the slot. A second one for the same handle counts a route error
        and is ignored, also when it follows in the next cycle.
    * - APB write and core update
-     - The core side uses the new value from the cycle after it takes it. Which packet or frame
-       first sees it is free. A write during a field sweep completes after the sweep.
+     - The core side uses the new value from the cycle after it takes it. A frame of the beam
+       that was planned before then keeps the old ``PAYLOAD_b``, also when it begins after the
+       write has ended, and every frame planned later uses the new one. Which packet first sees
+       a new ``TIMEOUT`` or ``TICK_*`` is free. A write during a field sweep completes after the
+       sweep.
    * - counter read and increment
      - The snapshot holds the count before the cycle in which it is taken.
    * - carrier words and reset

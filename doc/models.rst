@@ -43,6 +43,9 @@ What it leaves out:
 * Each fragment takes exactly one cell, so cell boundaries inside a fragment are not covered.
 * Time is not modelled, so entries can expire in any order.
 * Event counters and the egress handshake are not modelled.
+* A PDU that runs out of cells keeps its context, marked as dropping, until its end fragment or
+  the timeout, and its later fragments match and are discarded. The design drops that context at
+  once, and those fragments are orphans.
 
 Pipeline model
 --------------
@@ -77,6 +80,8 @@ What it leaves out:
 * Write-back queue overflow. At 3 cycles between headers the queue never overflows, and the
   model treats an overflow as an error, not as the cell drop of the specification.
 * The 16-bit timestamp wrap.
+* The dropped context of a PDU that runs out of cells, which the model keeps as in the fragment
+  model.
 
 Sizes and runs
 --------------
@@ -171,10 +176,9 @@ These rules were needed to close the models, and the RTL must follow them:
 * A collision keeps the existing context. The new start fragment is dropped, and the rest of
   its PDU are orphans.
 * A restart frees the old chain when the new start fragment takes the entry.
-* A PDU that runs out of cells keeps its context with a dropping flag and without cells. Its
-  later fragments match and are discarded, and its end fragment or the timeout frees the entry.
-  The valid flag and tag after a fragment then follow from its decision alone, which the bypass
-  from the fragment in flight needs.
+* A PDU that runs out of cells is dropped with its context and its cells, as any failed PDU is.
+  The next lookup is decided no earlier than the last cycle of the fragment ahead of it, so the
+  bypass from the fragment in flight takes the valid flag from that fragment's outcome.
 * An end fragment frees its entry whatever the verdict. Length is checked before the CRC.
 * The timestamp is written with the write-back, at the end of the fragment.
 * A continuation takes its working copy (tail, bytes received, CRC) at its first data beat, from
