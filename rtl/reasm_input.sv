@@ -89,9 +89,9 @@ module reasm_input #(
   logic sampling_q;
   logic boundary_q;
   logic frame_open_q;
-  logic write_word;
+  logic frame_word;
 
-  assign write_word = port_valid_q & (boundary_q | frame_open_q);
+  assign frame_word = port_valid_q & (boundary_q | frame_open_q);
 
   always_ff @(posedge dmd_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
@@ -102,64 +102,16 @@ module reasm_input #(
       sampling_q <= 1'b1;
       boundary_q <= sampling_q & (~port_valid_q | port_last_q);
       if (port_valid_q) begin
-        frame_open_q <= write_word & ~port_last_q;
+        frame_open_q <= frame_word & ~port_last_q;
       end
     end
   end
 
-  // WRITE POINTER
-  logic [PTR-1:0]   write_binary_q;
-  logic [PTR-1:0]   write_gray_q;
-  logic [DEPTH-1:0] write_select_q;
-  logic [PTR-1:0]   write_binary_next;
-
-  assign write_binary_next = write_binary_q + PTR'(1);
-
-  always_ff @(posedge dmd_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      write_binary_q <= '0;
-      write_gray_q <= '0;
-      write_select_q <= DEPTH'(1);
-    end else if (write_word) begin
-      write_binary_q <= write_binary_next;
-      write_gray_q <= write_binary_next ^ (write_binary_next >> 1);
-      write_select_q <= {write_select_q[DEPTH-2:0], write_select_q[DEPTH-1]};
-    end
-  end
-
-  // STORAGE
-  // Each entry is clocked only in the cycle that writes it. Its enable is one gate from two
-  // registers, which leaves most of the dmd_clk period for the early clock at the gate.
-  logic [75:0]             port_word;
-  logic [DEPTH-1:0]        entry_clk;
-  logic [DEPTH-1:0][75:0]  entry_q;
-
-  assign port_word = {port_tid_q, port_last_q, port_keep_q, port_data_q};
-
-  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    gse_clock_gate u_gate (
-      .clk         (dmd_clk),
-      .enable      (write_word & write_select_q[e]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk[e])
-    );
-
-    logic [75:0] word_q;
-
-    always_ff @(posedge entry_clk[e] or negedge write_rst_n) begin
-      if (!write_rst_n) begin
-        word_q <= '0;
-      end else begin
-        word_q <= port_word;
-      end
-    end
-
-    assign entry_q[e] = word_q;
-  end
-
-  // READ POINTER SYNCHRONIZER
+  // FULL FLAG
+  logic [PTR-1:0] write_gray_q;
   logic [PTR-1:0] read_gray_q;
   logic [PTR-1:0] read_gray_dmd;
+  logic           full;
 
   gse_sync #(
     .WIDTH (PTR)
@@ -170,12 +122,103 @@ module reasm_input #(
     .q     (read_gray_dmd)
   );
 
-  // The carrier rate is below the parser's, so the FIFO never fills. Judged only with both the
-  // FIFO's own reset and the one it follows released, because chained synchronizers give a
-  // simulation that starts in reset no falling edge to clear the pointers with.
+  assign full = write_gray_q == {~read_gray_dmd[PTR-1:PTR-2], read_gray_dmd[PTR-3:0]};
+
+  // CUT FRAMES
+  // A word that finds the FIFO full is dropped with the rest of its frame, because the parser can
+  // find packets again only at a frame start. An end marker (tlast with keep 8'h80, which no
+  // carrier sends) goes to the first free entry and also closes frames refused meanwhile. Its
+  // byte 0 is zero only when every refused first word began with padding.
+  localparam logic [7:0] MARKER_KEEP = 8'h80;
+
+  logic live_word;
+  logic refuse;
+  logic write_data;
+  logic write_marker;
+  logic write_enable;
+  logic cut_q;            // rest of the frame is not written
+  logic marker_q;         // end marker waits for a free entry
+  logic marker_header_q;  // a refused word may begin a packet
+
+  assign live_word = frame_word & ~cut_q;
+  assign refuse = live_word & (full | marker_q);
+  assign write_data = live_word & ~full & ~marker_q;
+  assign write_marker = marker_q & ~full;
+  assign write_enable = write_data | write_marker;
+
+  always_ff @(posedge dmd_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      cut_q <= 1'b0;
+      marker_q <= 1'b0;
+      marker_header_q <= 1'b0;
+    end else begin
+      if (frame_word) begin
+        cut_q <= (cut_q | refuse) & ~port_last_q;
+      end
+      marker_q <= refuse | (marker_q & full);
+      if (refuse) begin
+        marker_header_q <= (marker_q & full & marker_header_q) | (port_data_q[7:4] != 4'h0);
+      end
+    end
+  end
+
+  // WRITE POINTER
+  logic [PTR-1:0]   write_binary_q;
+  logic [DEPTH-1:0] write_select_q;
+  logic [PTR-1:0]   write_binary_next;
+
+  assign write_binary_next = write_binary_q + PTR'(1);
+
+  always_ff @(posedge dmd_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_binary_q <= '0;
+      write_gray_q <= '0;
+      write_select_q <= DEPTH'(1);
+    end else if (write_enable) begin
+      write_binary_q <= write_binary_next;
+      write_gray_q <= write_binary_next ^ (write_binary_next >> 1);
+      write_select_q <= {write_select_q[DEPTH-2:0], write_select_q[DEPTH-1]};
+    end
+  end
+
+  // STORAGE
+  // Each entry is clocked only in the cycle that writes it. Its enable is a few gates from
+  // registers, which leaves most of the dmd_clk period for the early clock at the gate.
+  logic [75:0]             port_word;
+  logic [75:0]             entry_word;
+  logic [DEPTH-1:0]        entry_clk;
+  logic [DEPTH-1:0][75:0]  entry_q;
+
+  assign port_word = {port_tid_q, port_last_q, port_keep_q, port_data_q};
+  assign entry_word = write_marker ? {port_tid_q, 1'b1, MARKER_KEEP, 56'd0, marker_header_q, 7'd0} : port_word;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    gse_clock_gate u_gate (
+      .clk         (dmd_clk),
+      .enable      (write_enable & write_select_q[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    logic [75:0] word_q;
+
+    always_ff @(posedge entry_clk[e] or negedge write_rst_n) begin
+      if (!write_rst_n) begin
+        word_q <= '0;
+      end else begin
+        word_q <= entry_word;
+      end
+    end
+
+    assign entry_q[e] = word_q;
+  end
+
+  // Occupancy in binary against the Gray full flag. Judged only with both the FIFO's own reset
+  // and the one it follows released, because chained synchronizers give a simulation that starts
+  // in reset no falling edge to clear the pointers with.
   fifo_no_overflow: assert property (
     @(posedge dmd_clk) disable iff (!write_rst_n || !both_rst_n)
-    !write_word || (write_gray_q != {~read_gray_dmd[PTR-1:PTR-2], read_gray_dmd[PTR-3:0]})
+    !write_enable || PTR'(write_binary_q - gray_to_binary(read_gray_dmd)) < PTR'(DEPTH)
   );
 
   // WRITE POINTER SYNCHRONIZER

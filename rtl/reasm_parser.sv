@@ -62,6 +62,7 @@ module reasm_parser (
   // Only the first tlast word counts; words behind it belong to the next frame.
   logic [2:0] word_last;
   logic       ended;
+  logic       cut;
   logic [1:0] last_index;
   logic [3:0] last_bytes;
   logic [4:0] frame_end;
@@ -79,12 +80,19 @@ module reasm_parser (
   assign last_index = word_last[0] ? 2'd0 : (word_last[1] ? 2'd1 : 2'd2);
   assign last_keep = win_word[last_index][71:64];
 
+  // A cut marker ends the frame in front of itself. Its byte 0 stands for the first byte that
+  // was not written, so a packet that ends at the cut is followed by one more header check.
+  assign cut = ended & last_keep[7] & ~last_keep[0];
+
   always_comb begin
     last_bytes = 4'd0;
     for (int b = 0; b < 8; b++) begin
       if (last_keep[b]) begin
         last_bytes = 4'(b + 1);
       end
+    end
+    if (cut) begin
+      last_bytes = 4'd0;
     end
   end
 
@@ -258,7 +266,7 @@ module reasm_parser (
           header_load = 1'b1;
           header_error = malformed;
           label_load = start & ~malformed;
-          if (ended && header_end == frame_end) begin
+          if (ended && !cut && header_end == frame_end) begin
             take = take_through_last;
             offset_next = 3'd0;
             frame_done = 1'b1;
@@ -299,7 +307,7 @@ module reasm_parser (
           beat_last = last_beat;
           if (!last_beat) begin
             take = 2'd1;
-          end else if (ended && beat_end == frame_end) begin
+          end else if (ended && !cut && beat_end == frame_end) begin
             take = take_through_last;
             offset_next = 3'd0;
             frame_done = 1'b1;

@@ -46,7 +46,7 @@ reason = "the input FIFO's write pointer crosses to the core clock as a Gray cou
 scheme = "qualified"
 from = ["u_input.g_entry[*].word_q"]
 to = ["u_input.slot_q"]
-reason = "a FIFO entry is read only once the synchronized write pointer has passed it, and the carrier rate, below the parser's, leaves it unchanged until it has been read"
+reason = "a FIFO entry is read only once the synchronized write pointer has passed it, and the write side writes no entry until the synchronized read pointer has passed it (full flag), so an entry is unchanged until it has been read"
 
 # The last register of a chain drives scan_out directly, so the chain's end shows as a crossing
 # in the functional modes. The tester reads the port only in shift.
