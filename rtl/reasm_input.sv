@@ -185,12 +185,14 @@ module reasm_input #(
   // Each entry is clocked only in the cycle that writes it. Its enable is a few gates from
   // registers, which leaves most of the dmd_clk period for the early clock at the gate.
   logic [75:0]             port_word;
+  logic [75:0]             marker_word;
   logic [75:0]             entry_word;
   logic [DEPTH-1:0]        entry_clk;
   logic [DEPTH-1:0][75:0]  entry_q;
 
   assign port_word = {port_tid_q, port_last_q, port_keep_q, port_data_q};
-  assign entry_word = write_marker ? {port_tid_q, 1'b1, MARKER_KEEP, 56'd0, marker_header_q, 7'd0} : port_word;
+  assign marker_word = {port_tid_q, 1'b1, MARKER_KEEP, 56'd0, marker_header_q, 7'd0};
+  assign entry_word = write_marker ? marker_word : port_word;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     gse_clock_gate u_gate (
