@@ -98,16 +98,19 @@ module gse_apb_regs (
   logic                    field_sweep_q;
   logic                    field_ack_sync;
   logic                    channel_idle;
+  logic                    sweep_due_q;
   logic                    sweep_active_q;
   logic [3:0]              sweep_count_q;
   logic [3:0]              sweep_field;
   logic                    start_sweep_field;
   logic                    start_write_field;
+  logic                    start_field;
   logic [3:0]              next_field;
   logic [15:0]             next_value;
   logic                    loaded_sync;
   logic                    rate_applied_sync;
   logic                    count_ack_sync;
+  logic                    start_count;
   logic                    update_busy;
 
   // Field channel, core side
@@ -230,11 +233,13 @@ module gse_apb_regs (
   assign rate_n = rate_q;
 
   // CROSSINGS INTO APB
+  // The stages keep sampling through an APB reset, so the first request after it
+  // waits for an acknowledge that has really been seen low.
   gse_sync #(
     .WIDTH (4)
   ) u_apb_sync (
     .clk   (apb_clk),
-    .rst_n (apb_rst_n),
+    .rst_n (1'b1),
     .d     ({field_ack_q, loaded_q, count_ack, rate_n_core}),
     .q     ({field_ack_sync, loaded_sync, count_ack_sync, rate_applied_sync})
   );
@@ -242,11 +247,14 @@ module gse_apb_regs (
   // FIELD CHANNEL, APB SIDE
   // After either domain leaves reset, every field is sent again in a sweep, so
   // the core side always holds what APB reads back. An APB reset starts the sweep
-  // itself, because the core side's loaded flag survives it.
+  // itself, because the core side's loaded flag survives it. That sweep begins in
+  // the first cycle out of reset and not during it, since the core side can still
+  // be taking the index and value of a request that the reset dropped.
   assign channel_idle      = ~field_req_q & ~field_ack_sync;
   assign sweep_field       = (sweep_count_q < 4'd3) ? sweep_count_q : sweep_count_q + 4'd5;
   assign start_sweep_field = channel_idle & sweep_active_q;
   assign start_write_field = channel_idle & ~sweep_active_q & loaded_sync & (state_q == STATE_FIELD_WAIT);
+  assign start_field       = start_sweep_field | start_write_field;
   assign next_field        = start_sweep_field ? sweep_field : pending_field_q;
   assign update_busy       = ~channel_idle | sweep_active_q | ~loaded_sync | (state_q == STATE_FIELD_WAIT);
 
@@ -261,20 +269,24 @@ module gse_apb_regs (
     end
   end
 
+  // No reset, because the core side can still be taking them after an APB reset
+  always_ff @(posedge apb_clk) begin
+    if (start_field) begin
+      field_index_q <= next_field;
+      field_data_q  <= next_value;
+      field_sweep_q <= start_sweep_field;
+    end
+  end
+
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       field_req_q    <= 1'b0;
-      field_index_q  <= '0;
-      field_data_q   <= '0;
-      field_sweep_q  <= 1'b0;
-      sweep_active_q <= 1'b1;
+      sweep_due_q    <= 1'b1;
+      sweep_active_q <= 1'b0;
       sweep_count_q  <= '0;
     end else begin
-      if (start_sweep_field || start_write_field) begin
-        field_req_q   <= 1'b1;
-        field_index_q <= next_field;
-        field_data_q  <= next_value;
-        field_sweep_q <= start_sweep_field;
+      if (start_field) begin
+        field_req_q <= 1'b1;
       end else if (field_req_q && field_ack_sync) begin
         field_req_q <= 1'b0;
       end
@@ -284,7 +296,8 @@ module gse_apb_regs (
         if (field_index_q == FIELD_LAST) begin
           sweep_active_q <= 1'b0;
         end
-      end else if (channel_idle && !sweep_active_q && !loaded_sync && (state_q != STATE_FIELD_BUSY)) begin
+      end else if (sweep_due_q || (channel_idle && !sweep_active_q && !loaded_sync && (state_q != STATE_FIELD_BUSY))) begin
+        sweep_due_q    <= 1'b0;
         sweep_active_q <= 1'b1;
         sweep_count_q  <= '0;
       end
@@ -292,12 +305,20 @@ module gse_apb_regs (
   end
 
   // TRANSFER CONTROL
+  assign start_count = (state_q == STATE_COUNT_WAIT) & ~count_ack_sync;
+
+  // No reset, because the counters can still be taking it after an APB reset
+  always_ff @(posedge apb_clk) begin
+    if (start_count) begin
+      count_index <= read_count_index;
+    end
+  end
+
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       state_q         <= STATE_IDLE;
       pending_field_q <= '0;
       count_req       <= 1'b0;
-      count_index     <= '0;
       apb_prdata      <= '0;
       apb_pready      <= 1'b0;
       apb_pslverr     <= 1'b0;
@@ -354,10 +375,9 @@ module gse_apb_regs (
         end
 
         STATE_COUNT_WAIT: begin
-          if (!count_ack_sync) begin
-            count_req   <= 1'b1;
-            count_index <= read_count_index;
-            state_q     <= STATE_COUNT_BUSY;
+          if (start_count) begin
+            count_req <= 1'b1;
+            state_q   <= STATE_COUNT_BUSY;
           end
         end
 
@@ -420,8 +440,9 @@ module gse_apb_regs (
     .gated_clk   (field_clk)
   );
 
-  // The index and data were set with the request and stay still until the
-  // acknowledge returns, so they are sampled here without a synchronizer.
+  // The index and data are sampled without a synchronizer. They change only while
+  // the request is low and its acknowledge has been seen low, and no reset clears
+  // them.
   always_ff @(posedge field_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cfg_timeout <= TIMEOUT_RESET;

@@ -72,7 +72,7 @@ reason = "acknowledges of both handshakes, the loaded flag and the rate in effec
 scheme = "qualified"
 from = ["u_apb_regs.field_index_q", "u_apb_regs.field_data_q", "u_apb_regs.field_sweep_q"]
 to = ["u_apb_regs.cfg_timeout", "u_apb_regs.cfg_tick_w", "u_apb_regs.cfg_tick_n", "u_apb_regs.cfg_payload", "u_apb_regs.loaded_q", "u_apb_regs.sweep_started_q"]
-reason = "a field's index, value and sweep flag are set with the request and held until its acknowledge returns, and the core side takes them one cycle after the synchronized request"
+reason = "a field's index, value and sweep flag have no reset and are loaded only as a request is raised, while the request and the synchronized acknowledge are low. They stay still until the core side has taken them and its acknowledge has been seen low, also when an APB reset drops the request, because no request is raised during the reset and the shortest APB reset outlasts a take already under way. The core side takes them one cycle after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
