@@ -218,19 +218,17 @@ module gse_counters (
     end
   end
 
+  // The snapshot has no reset and is loaded only at a take, so a core reset
+  // cannot change it while the APB side, whose acknowledge lags, may still read it.
   gse_clock_gate u_snapshot_gate (
     .clk         (core_clk),
-    .enable      (take_q | ~core_rst_n),
+    .enable      (take_q),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
 
-  always_ff @(posedge snapshot_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      count_data <= '0;
-    end else begin
-      count_data <= {high_sum, low_selected};
-    end
+  always_ff @(posedge snapshot_clk) begin
+    count_data <= {high_sum, low_selected};
   end
 
   // CARRY RULES

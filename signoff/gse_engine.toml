@@ -84,7 +84,7 @@ reason = "the counter index is held while the snapshot request is high, and is t
 scheme = "qualified"
 from = ["u_counters.count_data"]
 to = ["u_apb_regs.apb_prdata"]
-reason = "the snapshot is held until the request falls, and is read only after the synchronized acknowledge"
+reason = "the snapshot has no reset and is loaded only at a take, one cycle before the acknowledge rises, so it stays still until the next request, also through a core reset; the APB side reads it only after the synchronized acknowledge"
 
 # Each side of the glitch-free rate mux takes the select and the other side's enable through one
 # gate ahead of its two flops. The mux's output does not change until the result has passed both.
