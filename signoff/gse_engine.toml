@@ -72,7 +72,7 @@ reason = "acknowledges of both handshakes, the loaded flag and the rate in effec
 scheme = "qualified"
 from = ["u_apb_regs.field_index_q", "u_apb_regs.field_data_q", "u_apb_regs.field_sweep_q"]
 to = ["u_apb_regs.cfg_timeout", "u_apb_regs.cfg_tick_w", "u_apb_regs.cfg_tick_n", "u_apb_regs.cfg_payload", "u_apb_regs.loaded_q", "u_apb_regs.sweep_started_q"]
-reason = "a field's index, value and sweep flag are set with the request and held until its acknowledge returns, and the core side takes them one cycle after the synchronized request"
+reason = "a field's index, value and sweep flag have no reset and are loaded only as a request is raised, while the request and the synchronized acknowledge are low. They stay still until the core side has taken them and its acknowledge has been seen low, also when an APB reset drops the request, because no request is raised during the reset and the shortest APB reset outlasts a take already under way. The core side takes them one cycle after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
@@ -84,7 +84,7 @@ reason = "the counter index is held while the snapshot request is high, and is t
 scheme = "qualified"
 from = ["u_counters.count_data"]
 to = ["u_apb_regs.apb_prdata"]
-reason = "the snapshot is held until the request falls, and is read only after the synchronized acknowledge"
+reason = "the snapshot has no reset and is loaded only at a take, one cycle before the acknowledge rises, so it stays still until the next request, also through a core reset; the APB side reads it only after the synchronized acknowledge"
 
 # Each side of the glitch-free rate mux takes the select and the other side's enable through one
 # gate ahead of its two flops. The mux's output does not change until the result has passed both.
