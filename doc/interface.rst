@@ -350,8 +350,11 @@ contiguous from lane 0. The engine does not check these rules.
 GSE packets lie back to back inside a frame and never cross its end. A packet cut by the frame
 end is dropped and counts as a length error. A packet whose first four bits are zero
 (S=0, E=0, LT=00) is padding, and the rest of the frame is dropped. The shortest packet handled
-back to back at the full carrier rate is 16 bytes in mode W and 64 bytes in mode N. The engine
-carries its rated load (3.0 Gb/s per partition in W, 1.5 Gb/s in N) for every PDU of 80 bytes or
+back to back at the full carrier rate is 16 bytes in mode W and 64 bytes in mode N. A longer run
+of shorter packets can fill the partition's input FIFO. The frame is then cut at the first word
+that finds the FIFO full: the packets before it are taken, the packet running into the cut counts
+one ``length_error`` (none if it is padding), and the rest of the frame is dropped uncounted, as
+the specification's Cut frames section gives. The engine carries its rated load (3.0 Gb/s per partition in W, 1.5 Gb/s in N) for every PDU of 80 bytes or
 more.
 
 Accepted packets
@@ -638,8 +641,8 @@ Events and counters
    * - 1 ``crc_error``
      - an end fragment's CRC-32 did not match
    * - 2 ``length_error``
-     - a PDU or packet was dropped for its length: cut by the frame end, too long, more or fewer
-       bytes than Total Length, a header that drops its frame
+     - a PDU or packet was dropped for its length: cut by the frame end or by a full input FIFO,
+       too long, more or fewer bytes than Total Length, a header that drops its frame
    * - 3 ``orphan``
      - a continuation or end fragment found no context with its key
    * - 4 ``collision``

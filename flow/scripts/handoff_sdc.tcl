@@ -12,4 +12,4 @@ write_spef $spef
 read_corner_spef $spef
 
 write_sdc -no_timestamp $::env(BUILD)/views/$::env(DESIGN_NAME)_$mode.sdc
-file delete $spef
+file delete {*}[glob [file rootname $spef]*.spef]
