@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before any design work by readers who had only the requirements and the
 plan. Each fault below was shown with a concrete case and fixed in the plan before the RTL.
-Rows R13 to R17 come from a second reading of the plan against the same requirements. A test
-that has not run yet is marked as planned. Bench results are from the testbench at commit d33ef65 and
+Rows R13 to R17 come from a second reading of the plan against the same requirements. Rows R18
+to R25 come from a reading of three later changes (the route table, the input FIFO's cut frames
+and the reset rule of the APB handshakes) by a reader who had no part in them, with the
+requirements and the plan alone. A test that has not run yet is marked as planned. Bench results are from the testbench at commit d33ef65 and
 again at 2f30508, and other results name the run that gave them.
 
 .. list-table::
@@ -142,3 +144,62 @@ again at 2f30508, and other results name the run that gave them.
      - The label type is kept in the context entry and carried on the egress request, the
        router descriptor and the beam descriptor.
      - ``labels`` checks labels with leading, trailing and all zero bytes (passes)
+   * - R18
+     - Mode N at the rated load with 7,274-byte frames of 84-byte packets, four partitions in
+       phase: inside a frame each partition brings 6.67 bytes a core cycle, the reader holds two
+       banks, and about 146 verified PDUs must wait in the partitions at the frame's end, 36 to
+       37 each against a hold of 32. About 19 of 344 PDUs count ``cell_drop``.
+     - high
+     - The partition holds 64 verified PDUs (its 256 cells hold 85 of 80 bytes). The route
+       table lets every PDU in the packet buffer be outstanding, and each partition has two
+       descriptor records.
+     - ``workload_n`` (frames of 7,274 bytes of 80-byte PDUs on all four partitions at once)
+   * - R19
+     - A handle is reused once its pages are freed, with no generation tag. A decision that the
+       router repeats after the new descriptor's beat 0 is on the pins routes the new PDU, and a
+       decision held across a core reset meets the handles given out again.
+     - medium
+     - None in the design: the router link has no field for a tag. The interface states that
+       the router must not repeat a decision and must discard its held decisions at a core
+       reset.
+     - none (a rule for the router)
+   * - R20
+     - A frame that begins while a cut's end marker waits for a free entry is dropped whole, and
+       the plan and the interface gave it different counts.
+     - medium
+     - Both documents now give one rule: the frame is dropped under the same marker and not
+       counted.
+     - ``errors`` (input FIFO overflow, followed by ordinary frames)
+   * - R21
+     - At a cut between two packets the parser cannot tell padding from a packet in the word
+       that was not written, yet the rule counts only the latter.
+     - low
+     - The end marker's byte 0 records whether the first refused word began with padding.
+     - ``errors`` (input FIFO overflow)
+   * - R22
+     - A fragment whose own header is cut leaves its context, so its PDU fails again at the end
+       fragment and counts a second ``length_error`` for one cut.
+     - low
+     - The plan states it: such a PDU fails at its end fragment or at the timeout.
+     - none beyond ``errors``
+   * - R23
+     - In mode W a frame of 8-byte continuation fragments never fills the FIFO, but its headers
+       come 2 and 3 cycles apart, and a fragment that finds the write-back queue full counts
+       ``cell_drop``, which the interface did not list.
+     - low
+     - The interface's ``cell_drop`` event names the full write-back queue and the full hold.
+     - none
+   * - R24
+     - The 64-byte continuation row of the back-to-back budget assumes the segment word goes with
+       a data word, which the plan does not state.
+     - low
+     - Open: to be stated from the cell writer's RTL.
+     - ``workload_n`` and ``labels`` carry 64-byte and longer packets
+   * - R25
+     - Between the release of ``core_rst_n`` and the end of the field sweep the core-side copies
+       of ``PAYLOAD_b``, ``TIMEOUT`` and ``TICK_*`` hold their reset values, and a frame taken 6
+       ``dmd_clk`` cycles after release can reach the re-encapsulator about 1 us later, before
+       ``PAYLOAD_b`` arrives about 1.7 us after the sweep starts.
+     - medium
+     - Open: frame planning and frees by the scanner are not held off until the sweep ends.
+     - none

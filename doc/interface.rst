@@ -354,7 +354,8 @@ back to back at the full carrier rate is 16 bytes in mode W and 64 bytes in mode
 of shorter packets can fill the partition's input FIFO. The frame is then cut at the first word
 that finds the FIFO full: the packets before it are taken, the packet running into the cut counts
 one ``length_error`` (none if it is padding), and the rest of the frame is dropped uncounted, as
-the specification's Cut frames section gives. The engine carries its rated load (3.0 Gb/s per partition in W, 1.5 Gb/s in N) for every PDU of 80 bytes or
+the specification's Cut frames section gives. A frame that begins while the cut's end marker
+still waits for a free entry is dropped whole under the same marker and is not counted. The engine carries its rated load (3.0 Gb/s per partition in W, 1.5 Gb/s in N) for every PDU of 80 bytes or
 more.
 
 Accepted packets
@@ -476,7 +477,9 @@ A descriptor is outstanding from the cycle in which its beat 0 is first valid on
 its decision is taken. Decisions may come in any order. A decision with drop set frees the PDU's
 pages and counts a route drop. Any other decision puts the beam descriptor on the beam's queue.
 A decision naming a handle without an outstanding descriptor is ignored and counts a route
-error. Bits marked 0 are ignored on input.
+error. Bits marked 0 are ignored on input. A core reset clears every outstanding descriptor, and
+handles are given out again from the start, so the router must discard the decisions that it
+holds when ``core_rst_n`` is asserted.
 
 Beam queue descriptor
 ---------------------
@@ -652,7 +655,8 @@ Events and counters
    * - 6 ``timeout``
      - the scanner freed a context
    * - 7 ``cell_drop``
-     - a PDU was dropped because no cell was free
+     - a PDU was dropped because no cell was free, its partition already held the most verified
+       PDUs, or its fragment found the write-back queue full
 
 .. list-table::
    :header-rows: 1
@@ -714,8 +718,16 @@ Where requests meet
        before ``rtr_route_ready`` falls. The re-encapsulator takes PDUs until its packet queue
        and output stages are full, so how many it holds depends on their length.
    * - route decisions, same handle
-     - The first decision takes the slot. A second one for the same handle counts a route error
-       and is ignored, also when it follows in the next cycle.
+     - The first decision takes the descriptor. A second one for the same handle counts a route
+       error and is ignored, also when it follows in the next cycle, as long as no new descriptor
+       with that handle is outstanding. A handle is reused once its pages are freed, and a
+       decision repeated after the new descriptor's beat 0 is on the pins applies to the new
+       PDU, so the router must not repeat a decision.
+   * - route decision and descriptor, same cycle
+     - A decision taken in a cycle before beat 0 of the descriptor with its handle is first valid
+       on the pins, and one still waiting in a port entry when that happens, counts a route
+       error and is ignored. The decision taken in the first cycle with beat 0 on the pins
+       applies.
    * - APB write and core update
      - The core side uses the new value from the cycle after it takes it. A frame of the beam
        that was planned before then keeps the old ``PAYLOAD_b``, also when it begins after the
