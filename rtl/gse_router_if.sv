@@ -1,7 +1,5 @@
 // Router links: PDU descriptors out, route decisions in, beam descriptors to the queues.
-module gse_router_if #(
-  parameter int ROUTE_SLOTS = 16
-) (
+module gse_router_if (
   input  logic              core_clk,              // port registers, never gated
   input  logic              clk,                   // router interface group
   input  logic              rst_n,
@@ -42,7 +40,7 @@ module gse_router_if #(
   output logic              busy
 );
 
-  localparam int SLOT_WIDTH = $clog2(ROUTE_SLOTS);
+  localparam int HANDLES = 128;
 
   localparam logic [1:0] RECORD_EMPTY    = 2'd0;
   localparam logic [1:0] RECORD_OPEN     = 2'd1;
@@ -97,31 +95,6 @@ module gse_router_if #(
     assign record_free[p] = record_state_q[p] == RECORD_EMPTY;
   end
 
-  // ROUTE SLOTS
-  // A descriptor takes a slot when its first beat is loaded and keeps it until
-  // its route decision. The slot holds what the beam descriptor needs, so the
-  // router may answer in any order.
-  logic [ROUTE_SLOTS-1:0]        slot_valid_q;
-  logic [ROUTE_SLOTS-1:0][6:0]   slot_handle_q;
-  logic [ROUTE_SLOTS-1:0][12:0]  slot_length_q;
-  logic [ROUTE_SLOTS-1:0][1:0]   slot_label_type_q;
-  logic [SLOT_WIDTH-1:0]         slot_first_free;
-  logic                          slot_available;
-  logic                          slot_allocate;
-  logic [ROUTE_SLOTS-1:0]        slot_hit;
-  logic                          route_take;
-
-  always_comb begin
-    slot_first_free = '0;
-    for (int s = ROUTE_SLOTS - 1; s >= 0; s--) begin
-      if (!slot_valid_q[s]) begin
-        slot_first_free = SLOT_WIDTH'(s);
-      end
-    end
-  end
-
-  assign slot_available = ~&slot_valid_q;
-
   // DESCRIPTOR LINK
   logic       out_free;
   logic       beat_one_pending_q;
@@ -152,8 +125,7 @@ module gse_router_if #(
     end
   end
 
-  assign send_start      = out_free & ~beat_one_pending_q & (|send_grant) & slot_available;
-  assign slot_allocate   = send_start;
+  assign send_start      = out_free & ~beat_one_pending_q & (|send_grant);
   assign descriptor_sent = rtr_desc_valid & rtr_desc_ready & beat_one_out_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -193,6 +165,34 @@ module gse_router_if #(
     end
   end
 
+  // ROUTE TABLE
+  // One entry per handle, so every PDU in the packet buffer can be outstanding
+  // and a decision finds its descriptor by index. A descriptor is entered in
+  // the cycle after its beat 0 is loaded, the first with that beat on the pins.
+  // Lookups in that cycle hold only decisions taken before it, and none of them
+  // can hit the new entry.
+  logic                     allocate_q;
+  logic [6:0]               allocate_handle_q;
+  logic [12:0]              allocate_length_q;
+  logic [1:0]               allocate_label_type_q;
+  logic [HANDLES-1:0]       entry_valid_q;
+  logic [HANDLES-1:0][12:0] entry_length_q;
+  logic [HANDLES-1:0][1:0]  entry_label_type_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allocate_q            <= 1'b0;
+      allocate_handle_q     <= '0;
+      allocate_length_q     <= '0;
+      allocate_label_type_q <= '0;
+    end else begin
+      allocate_q            <= send_start;
+      allocate_handle_q     <= record_handle_q[send_winner];
+      allocate_length_q     <= record_length_q[send_winner];
+      allocate_label_type_q <= record_label_type_q[send_winner];
+    end
+  end
+
   // ROUTE PORT
   // Two entries behind a registered ready: the second takes a decision that was
   // already on the pins when ready fell.
@@ -200,11 +200,21 @@ module gse_router_if #(
   logic [1:0][6:0] route_handle_q;
   logic [1:0][2:0] route_beam_q;
   logic [1:0]      route_drop_q;
+  logic [1:0]      route_stale_q;
+  logic [1:0]      route_stale;
   logic            route_accept;
   logic [1:0]      route_count_next;
+  logic            route_take;
 
   assign route_accept     = rtr_route_valid & rtr_route_ready;
   assign route_count_next = 2'(route_valid_q[0]) + 2'(route_valid_q[1]) + 2'(route_accept) - 2'(route_take);
+
+  // A decision held here in the cycle of an allocation was taken before the new
+  // beat 0 reached the pins. One that names the new handle is marked stale, so
+  // it counts as a route error and leaves the entry alone.
+  for (genvar e = 0; e < 2; e++) begin : g_stale
+    assign route_stale[e] = route_stale_q[e] | (allocate_q & route_handle_q[e] == allocate_handle_q);
+  end
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -213,34 +223,40 @@ module gse_router_if #(
       route_handle_q  <= '0;
       route_beam_q    <= '0;
       route_drop_q    <= '0;
+      route_stale_q   <= '0;
     end else begin
       rtr_route_ready <= route_count_next != 2'd2;
+      route_stale_q   <= route_stale & route_valid_q;
       if (route_take) begin
         route_valid_q[0]  <= route_valid_q[1] | route_accept;
         route_handle_q[0] <= route_valid_q[1] ? route_handle_q[1] : rtr_route_data[6:0];
         route_beam_q[0]   <= route_valid_q[1] ? route_beam_q[1] : rtr_route_data[10:8];
         route_drop_q[0]   <= route_valid_q[1] ? route_drop_q[1] : rtr_route_data[16];
+        route_stale_q[0]  <= route_valid_q[1] & route_stale[1];
         route_valid_q[1]  <= route_valid_q[1] & route_accept;
         route_handle_q[1] <= rtr_route_data[6:0];
         route_beam_q[1]   <= rtr_route_data[10:8];
         route_drop_q[1]   <= rtr_route_data[16];
+        route_stale_q[1]  <= 1'b0;
       end else if (route_accept && !route_valid_q[0]) begin
         route_valid_q[0]  <= 1'b1;
         route_handle_q[0] <= rtr_route_data[6:0];
         route_beam_q[0]   <= rtr_route_data[10:8];
         route_drop_q[0]   <= rtr_route_data[16];
+        route_stale_q[0]  <= 1'b0;
       end else if (route_accept) begin
         route_valid_q[1]  <= 1'b1;
         route_handle_q[1] <= rtr_route_data[6:0];
         route_beam_q[1]   <= rtr_route_data[10:8];
         route_drop_q[1]   <= rtr_route_data[16];
+        route_stale_q[1]  <= 1'b0;
       end
     end
   end
 
   // DECISION STAGE
-  // The slot is freed at lookup, so a repeated decision right behind the first
-  // finds no slot and counts as a route error.
+  // The entry is freed at lookup, so a repeated decision right behind the first
+  // finds no descriptor and counts as a route error.
   // Head-of-line rule: a decision for a full beam queue waits here, and every
   // decision behind it waits too; ready falls once both port entries are taken.
   // The re-encapsulator drains every queue, so the wait always ends.
@@ -253,21 +269,11 @@ module gse_router_if #(
   logic [1:0]  decision_label_type_q;
   logic        decision_done;
   logic        decision_error;
-  logic [12:0] hit_length;
-  logic [1:0]  hit_label_type;
+  logic        lookup_hit;
+  logic        lookup_clear;
 
-  for (genvar s = 0; s < ROUTE_SLOTS; s++) begin : g_lookup
-    assign slot_hit[s] = slot_valid_q[s] & (slot_handle_q[s] == route_handle_q[0]);
-  end
-
-  always_comb begin
-    hit_length     = '0;
-    hit_label_type = '0;
-    for (int s = 0; s < ROUTE_SLOTS; s++) begin
-      hit_length     = hit_length | (slot_length_q[s] & {13{slot_hit[s]}});
-      hit_label_type = hit_label_type | (slot_label_type_q[s] & {2{slot_hit[s]}});
-    end
-  end
+  assign lookup_hit     = entry_valid_q[route_handle_q[0]] & ~route_stale[0];
+  assign lookup_clear   = route_take & ~route_stale[0];
 
   assign drop_valid     = decision_valid_q & decision_hit_q & decision_drop_q;
   assign push_valid     = decision_valid_q & decision_hit_q & ~decision_drop_q & ~queue_full[decision_beam_q];
@@ -290,61 +296,48 @@ module gse_router_if #(
       decision_label_type_q <= '0;
     end else if (route_take) begin
       decision_valid_q      <= 1'b1;
-      decision_hit_q        <= |slot_hit;
+      decision_hit_q        <= lookup_hit;
       decision_drop_q       <= route_drop_q[0];
       decision_beam_q       <= route_beam_q[0];
       decision_handle_q     <= route_handle_q[0];
-      decision_length_q     <= hit_length;
-      decision_label_type_q <= hit_label_type;
+      decision_length_q     <= entry_length_q[route_handle_q[0]];
+      decision_label_type_q <= entry_label_type_q[route_handle_q[0]];
     end else if (decision_done) begin
       decision_valid_q <= 1'b0;
     end
   end
 
-  // SLOT TABLE
-  // A free slot takes the candidate record in every cycle, through a gate on its
-  // registered valid flag, so the slot that is allocated holds it without a
-  // load multiplexer. The allocation sets only the valid flag.
-  logic [6:0]  candidate_handle;
-  logic [12:0] candidate_length;
-  logic [1:0]  candidate_label_type;
+  // TABLE ENTRIES
+  for (genvar h = 0; h < HANDLES; h++) begin : g_entry
+    logic entry_clk;
+    logic entry_set;
+    logic entry_clear;
 
-  assign candidate_handle     = record_handle_q[send_winner];
-  assign candidate_length     = record_length_q[send_winner];
-  assign candidate_label_type = record_label_type_q[send_winner];
-
-  for (genvar s = 0; s < ROUTE_SLOTS; s++) begin : g_slot
-    logic slot_clk;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        slot_valid_q[s] <= 1'b0;
-      end else if (slot_allocate && slot_first_free == SLOT_WIDTH'(s)) begin
-        slot_valid_q[s] <= 1'b1;
-      end else if (route_take && slot_hit[s]) begin
-        slot_valid_q[s] <= 1'b0;
-      end
-    end
+    assign entry_set   = allocate_q & (allocate_handle_q == 7'(h));
+    assign entry_clear = lookup_clear & (route_handle_q[0] == 7'(h));
 
     gse_clock_gate u_gate (
       .clk         (clk),
-      .enable      (~slot_valid_q[s] | ~rst_n),
+      .enable      (entry_set | entry_clear | ~rst_n),
       .test_enable (test_enable),
-      .gated_clk   (slot_clk)
+      .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge slot_clk or negedge rst_n) begin
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
-        slot_handle_q[s]     <= '0;
-        slot_length_q[s]     <= '0;
-        slot_label_type_q[s] <= '0;
+        entry_valid_q[h]      <= 1'b0;
+        entry_length_q[h]     <= '0;
+        entry_label_type_q[h] <= '0;
       end else begin
-        slot_handle_q[s]     <= candidate_handle;
-        slot_length_q[s]     <= candidate_length;
-        slot_label_type_q[s] <= candidate_label_type;
+        entry_valid_q[h]      <= entry_set;
+        entry_length_q[h]     <= allocate_length_q;
+        entry_label_type_q[h] <= allocate_label_type_q;
       end
     end
   end
+
+  // A handle is reused only after its pages are freed, which follows its decision.
+  assert property (@(posedge clk) disable iff (!rst_n) allocate_q |-> !entry_valid_q[allocate_handle_q]);
 
   // EVENTS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -365,6 +358,6 @@ module gse_router_if #(
   end
 
   assign port_busy = |route_valid_q;
-  assign busy      = |{decision_valid_q, record_complete, rtr_desc_valid, beat_one_pending_q, evt_store};
+  assign busy      = |{decision_valid_q, allocate_q, record_complete, rtr_desc_valid, beat_one_pending_q, evt_store};
 
 endmodule
