@@ -47,52 +47,88 @@ module gse_router_if (
   localparam logic [1:0] RECORD_COMPLETE = 2'd2;
 
   // DESCRIPTOR RECORDS
-  logic [3:0][1:0]  record_state_q;
-  logic [3:0][6:0]  record_handle_q;
-  logic [3:0][12:0] record_length_q;
-  logic [3:0][1:0]  record_label_type_q;
-  logic [3:0][63:0] record_prefix_q;
-  logic [3:0]       record_release;
+  // Each partition fills two records in turn, so the prefix of its next PDU can
+  // be written while the previous descriptor still waits for the link. With one
+  // record, partitions that end PDUs together held up one another's writes.
+  logic [3:0][1:0][1:0]  record_state_q;
+  logic [3:0][1:0][6:0]  record_handle_q;
+  logic [3:0][1:0][12:0] record_length_q;
+  logic [3:0][1:0][1:0]  record_label_type_q;
+  logic [3:0][1:0][63:0] record_prefix_q;
+  logic [3:0]            record_fill_q;          // record of the PDU being written
+  logic [3:0]            record_send_q;          // record of the next descriptor
+  logic [3:0]            record_release;
+  logic [3:0]            send_complete;
+  logic [3:0][6:0]       send_handle;
+  logic [3:0][12:0]      send_length;
+  logic [3:0][1:0]       send_label_type;
+  logic [3:0][63:0]      send_prefix;
 
   for (genvar p = 0; p < 4; p++) begin : g_record
-    logic record_clk;
+    for (genvar r = 0; r < 2; r++) begin : g_copy
+      logic record_clk;
+      logic fill;
+      logic send;
 
-    gse_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (snoop_prefix[p] | ~rst_n),
-      .test_enable (test_enable),
-      .gated_clk   (record_clk)
-    );
+      assign fill = record_fill_q[p] == 1'(r);
+      assign send = record_send_q[p] == 1'(r);
 
-    always_ff @(posedge record_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        record_handle_q[p]     <= '0;
-        record_length_q[p]     <= '0;
-        record_label_type_q[p] <= '0;
-        record_prefix_q[p]     <= '0;
-      end else begin
-        record_handle_q[p]     <= snoop_handle[p];
-        record_length_q[p]     <= prefix_length[p];
-        record_label_type_q[p] <= prefix_label_type[p];
-        record_prefix_q[p]     <= bank_data[snoop_bank[p]];
+      gse_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((snoop_prefix[p] & fill) | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (record_clk)
+      );
+
+      always_ff @(posedge record_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          record_handle_q[p][r]     <= '0;
+          record_length_q[p][r]     <= '0;
+          record_label_type_q[p][r] <= '0;
+          record_prefix_q[p][r]     <= '0;
+        end else begin
+          record_handle_q[p][r]     <= snoop_handle[p];
+          record_length_q[p][r]     <= prefix_length[p];
+          record_label_type_q[p][r] <= prefix_label_type[p];
+          record_prefix_q[p][r]     <= bank_data[snoop_bank[p]];
+        end
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          record_state_q[p][r] <= RECORD_EMPTY;
+        end else begin
+          if (snoop_last[p] && fill) begin
+            record_state_q[p][r] <= RECORD_COMPLETE;
+          end else if (snoop_prefix[p] && fill) begin
+            record_state_q[p][r] <= RECORD_OPEN;
+          end else if (record_release[p] && send) begin
+            record_state_q[p][r] <= RECORD_EMPTY;
+          end
+        end
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        record_state_q[p] <= RECORD_EMPTY;
+        record_fill_q[p] <= 1'b0;
+        record_send_q[p] <= 1'b0;
       end else begin
         if (snoop_last[p]) begin
-          record_state_q[p] <= RECORD_COMPLETE;
-        end else if (snoop_prefix[p]) begin
-          record_state_q[p] <= RECORD_OPEN;
-        end else if (record_release[p]) begin
-          record_state_q[p] <= RECORD_EMPTY;
+          record_fill_q[p] <= ~record_fill_q[p];
+        end
+        if (record_release[p]) begin
+          record_send_q[p] <= ~record_send_q[p];
         end
       end
     end
 
-    assign record_free[p] = record_state_q[p] == RECORD_EMPTY;
+    assign record_free[p]     = record_state_q[p][record_fill_q[p]] == RECORD_EMPTY;
+    assign send_complete[p]   = record_state_q[p][record_send_q[p]] == RECORD_COMPLETE;
+    assign send_handle[p]     = record_handle_q[p][record_send_q[p]];
+    assign send_length[p]     = record_length_q[p][record_send_q[p]];
+    assign send_label_type[p] = record_label_type_q[p][record_send_q[p]];
+    assign send_prefix[p]     = record_prefix_q[p][record_send_q[p]];
   end
 
   // DESCRIPTOR LINK
@@ -110,7 +146,7 @@ module gse_router_if (
   assign out_free = ~rtr_desc_valid | rtr_desc_ready;
 
   for (genvar p = 0; p < 4; p++) begin : g_send
-    assign send_ready[p]     = (record_state_q[p] == RECORD_COMPLETE) & ~(beat_one_pending_q & send_index_q == 2'(p));
+    assign send_ready[p]     = send_complete[p] & ~(beat_one_pending_q & send_index_q == 2'(p));
     assign record_release[p] = out_free & beat_one_pending_q & (send_index_q == 2'(p));
   end
 
@@ -139,21 +175,21 @@ module gse_router_if (
     end else if (out_free) begin
       if (beat_one_pending_q) begin
         rtr_desc_valid     <= 1'b1;
-        rtr_desc_data      <= {16'd0, record_prefix_q[send_index_q][63:16]};
+        rtr_desc_data      <= {16'd0, send_prefix[send_index_q][63:16]};
         beat_one_pending_q <= 1'b0;
         beat_one_out_q     <= 1'b1;
       end else if (send_start) begin
         rtr_desc_valid     <= 1'b1;
         rtr_desc_data      <= {16'd0,
-                               record_prefix_q[send_winner][7:0],
-                               record_prefix_q[send_winner][15:8],
+                               send_prefix[send_winner][7:0],
+                               send_prefix[send_winner][15:8],
                                6'd0,
                                send_winner,
                                1'b0,
-                               record_label_type_q[send_winner],
-                               record_length_q[send_winner],
+                               send_label_type[send_winner],
+                               send_length[send_winner],
                                1'b0,
-                               record_handle_q[send_winner]};
+                               send_handle[send_winner]};
         beat_one_pending_q <= 1'b1;
         beat_one_out_q     <= 1'b0;
         send_index_q       <= send_winner;
@@ -187,9 +223,9 @@ module gse_router_if (
       allocate_label_type_q <= '0;
     end else begin
       allocate_q            <= send_start;
-      allocate_handle_q     <= record_handle_q[send_winner];
-      allocate_length_q     <= record_length_q[send_winner];
-      allocate_label_type_q <= record_label_type_q[send_winner];
+      allocate_handle_q     <= send_handle[send_winner];
+      allocate_length_q     <= send_length[send_winner];
+      allocate_label_type_q <= send_label_type[send_winner];
     end
   end
 
@@ -351,13 +387,7 @@ module gse_router_if (
   end
 
   // ACTIVITY
-  logic [3:0] record_complete;
-
-  for (genvar p = 0; p < 4; p++) begin : g_complete
-    assign record_complete[p] = record_state_q[p] == RECORD_COMPLETE;
-  end
-
   assign port_busy = |route_valid_q;
-  assign busy      = |{decision_valid_q, allocate_q, record_complete, rtr_desc_valid, beat_one_pending_q, evt_store};
+  assign busy      = |{decision_valid_q, allocate_q, send_complete, rtr_desc_valid, beat_one_pending_q, evt_store};
 
 endmodule
