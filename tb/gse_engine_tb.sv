@@ -311,6 +311,8 @@ module gse_engine_tb;
     int handle;
     longint due;
     bit bogus;
+    bit race;                                      // presented ahead of its descriptor
+    int beam;
   endclass
 
   longint core_cycle = 0;
@@ -351,6 +353,21 @@ module gse_engine_tb;
   int route_drops_sent = 0;
   int route_errors_sent = 0;
   int pdus_queued = 0;
+
+  // Route decisions raced against a descriptor: in every cycle the router presents a decision for the
+  // handle that it expects next, each naming another beam. The first one taken while that descriptor is
+  // outstanding routes it, and every one taken before counts a route error.
+  bit race_active = 0;
+  int race_handle = -1;
+  int race_beam = -1;                              // beam of the decision that routed the descriptor
+  int race_next_beam = 0;
+  bit race_outstanding = 0;                        // its beat 0 was on the pins in the cycle just ended
+  bit race_first_beat = 0;                         // and for the first time
+  bit race_beat_seen = 0;
+  longint race_error_cycle = -10;
+  int race_close = 0;                              // decisions taken in the last cycle before beat 0 and in the first
+  gse_pdu race_pdu;                                // its descriptor, once both beats are taken
+  int handle_history[$];
 
   // A PDU's cells count as used until some cycles after its descriptor, since their return is not
   // tied to the descriptor.
@@ -405,17 +422,55 @@ module gse_engine_tb;
         fail($sformatf("handle %0d given to %s while still held by %s", handle, pdu.describe(), outstanding[handle].describe()));
       outstanding[handle] = pdu;
       pdu.handle = handle;
+      handle_history.push_back(handle);
+      if (handle_history.size() > 4)
+        void'(handle_history.pop_front());
       next = new();
       next.pdu = pdu;
       next.handle = handle;
       next.due = core_cycle + random.range(0, route_latency);
-      decisions.push_back(next);
+      if (handle == race_handle) begin
+        race_pdu = pdu;
+        if (race_beam >= 0)
+          race_route();
+      end else begin
+        if (race_active) begin
+          race_active = 0;
+          race_handle = -1;
+        end
+        decisions.push_back(next);
+      end
     end
+  endfunction
+
+  function automatic void race_route();
+    decision routed = new();
+    routed.pdu = race_pdu;
+    routed.handle = race_handle;
+    race_pdu.beam = race_beam;
+    race_pdu.route_drop = 0;
+    race_pdu = null;
+    race_handle = -1;
+    decision_taken(routed);
   endfunction
 
   bit duplicate_next = 0;                          // repeat the next decision in the cycle after it is taken
 
   function automatic void decision_taken(decision taken);
+    if (taken.race) begin
+      if (race_outstanding && race_beam < 0) begin
+        race_beam = taken.beam;
+        race_active = 0;
+        if (race_first_beat && race_error_cycle == core_cycle - 1)
+          race_close++;
+        if (race_pdu != null)
+          race_route();
+      end else begin
+        route_errors_sent++;
+        race_error_cycle = core_cycle;
+      end
+      return;
+    end
     if (taken.bogus) begin
       route_errors_sent++;
       return;
@@ -500,6 +555,14 @@ module gse_engine_tb;
 
     // transfers of the last rising edge
     if (!core_reset_seen && core_rst_n && bench_ready) begin
+      race_first_beat = 0;
+      race_outstanding = race_beam < 0 && race_handle >= 0
+                         && (outstanding.exists(race_handle) || (desc_beat == 1 && int'(desc_first[6:0]) == race_handle));
+      if (desc_valid_seen && desc_beat == 0 && int'(desc_data_seen[6:0]) == race_handle && race_beam < 0) begin
+        race_outstanding = 1;
+        race_first_beat = !race_beat_seen;
+        race_beat_seen = 1;
+      end
       if (desc_valid_seen && rtr_desc_ready)
         take_descriptor(desc_data_seen);
       if (rtr_route_valid && route_ready_seen) begin
@@ -545,6 +608,14 @@ module gse_engine_tb;
     end
     rtr_desc_ready = !desc_hold && random.chance(desc_ready_percent);
     mod_tready = !mod_hold && random.chance(mod_ready_percent);
+    if (presented == null && race_active) begin
+      presented = new();
+      presented.race = 1;
+      presented.handle = race_handle;
+      presented.beam = race_next_beam;
+      race_next_beam = (race_next_beam + 1) % BEAMS;
+      rtr_route_data = {47'b0, 1'b0, 5'b0, 3'(presented.beam), 1'b0, 7'(race_handle)};
+    end
     if (presented == null) begin
       presented = choose_decision();
       if (presented != null)
@@ -1074,6 +1145,43 @@ module gse_engine_tb;
     $display("FIGURE %s %0.1f", slow ? "throughput_n_mbps" : "throughput_w_mbps", mbps);
     if (mbps < 4000.0 * gbps * 0.98)
       fail($sformatf("carried %0.1f Mb/s of %0.1f offered", mbps, 4000.0 * gbps));
+    if (slow)
+      longest_frames();
+  endtask
+
+  // The rated load of mode N in the longest carrier frames: each partition receives one frame of 7,274-byte
+  // payload filled with 84-byte packets (80-byte PDUs, no label) at the full carrier rate, all four at once,
+  // with every beam at the reset payload length. Every PDU must be carried.
+  task automatic longest_frames();
+    gse_pdu burst[$];
+    int lost = 0;
+    for (int beam = 0; beam < BEAMS; beam++)
+      set_payload(beam, 1000);
+    settle_payloads();
+    route_latency = 12;
+    for (int p = 0; p < 4; p++) begin
+      carrier_frame frame = new(p + 1);
+      while (frame.size() + SHORT_PDU + 4 <= 7274) begin
+        gse_pdu pdu = make_pdu(p, p + 1, SHORT_PDU, 2'b10);
+        frame.add(packet_complete(pdu), pdu);
+        burst.push_back(pdu);
+      end
+      feed[p].source = null;
+      feed[p].rate = 0.0;
+      queue_frame(p, frame);
+    end
+    wait_feeds();
+    drain(60000.0, "workload, longest frames");
+    foreach (burst[index])
+      if (burst[index].fate != FATE_DELIVERED) begin
+        lost++;
+        if (lost <= 3)
+          fail($sformatf("workload: %s of a 7,274-byte frame lost", burst[index].describe()));
+      end
+    if (lost != 0)
+      fail($sformatf("workload: %0d of %0d PDUs of 80 bytes in 7,274-byte frames lost", lost, burst.size()));
+    route_latency = 4;
+    check_counters();
   endtask
 
   // RATE SWITCH
@@ -1151,8 +1259,78 @@ module gse_engine_tb;
     dmd_rst_n = 1'b1;
   endtask
 
+  // APB resets that cut a field write after its request has left for the core side and before the core can
+  // have taken it, while 64 contexts of every partition wait for their end fragments. Whatever the core side
+  // holds after such a reset must be the written or the reset value, so no context times out.
+  task automatic apb_reset_cuts_field();
+    gse_pdu waiting[$];
+    int timeouts[4];
+    int lost = 0;
+    for (int p = 0; p < 4; p++)
+      read_count(p, EVT_TIMEOUT, timeouts[p]);
+    for (int p = 0; p < 4; p++)
+      for (int carrier = 0; carrier < 8; carrier++) begin
+        carrier_frame frame = new(carrier);
+        for (int index = 0; index < 8; index++) begin
+          gse_pdu pdu = make_pdu(p, carrier, 40, 2'b10);
+          frame.add(packet_first(pdu, 8'(index), 20), pdu);
+          waiting.push_back(pdu);
+        end
+        queue_frame(p, frame);
+      end
+    wait_feeds();
+    wait_ns(2500.0);
+
+    // the reset falls 45 to 80 ns after the setup phase and lasts 120 to 155 ns
+    for (int round = 0; round < 8; round++) begin
+      int beam = round % BEAMS;
+      fork
+        if (round % 2 == 1)
+          apb_write(ADDR_TIMEOUT, 2000);
+        else begin
+          frames_out.beam[beam].payload_limit = 2000;
+          frames_out.beam[beam].settled = 0;
+          apb_write(ADDR_PAYLOAD + 12'(4 * beam), 2000);
+        end
+        begin
+          @(negedge apb_clk);
+          #(45.0 + 5.0 * round);
+          apb_rst_n = 1'b0;
+          #(APB_RESET_NS + 5.0 * round);
+          apb_rst_n = 1'b1;
+        end
+      join
+      wait_sweep();
+    end
+    foreach (frames_out.beam[beam])
+      frames_out.beam[beam].payload = 1000;
+    for (int p = 0; p < 4; p++) begin
+      int count;
+      read_count(p, EVT_TIMEOUT, count);
+      if (count != timeouts[p])
+        fail($sformatf("reset_alone: partition %0d counted %0d timeouts while APB resets cut field writes", p,
+                       count - timeouts[p]));
+    end
+
+    for (int first = 0; first < waiting.size(); first += 8) begin
+      carrier_frame frame = new(waiting[first].carrier);
+      for (int index = 0; index < 8; index++)
+        frame.add(packet_last(waiting[first + index], 8'(index), 20), waiting[first + index]);
+      queue_frame(waiting[first].partition, frame);
+    end
+    wait_feeds();
+    drain(20000.0, "reset_alone, field writes cut");
+    foreach (waiting[index])
+      if (waiting[index].fate != FATE_DELIVERED) begin
+        lost++;
+        if (lost <= 3)
+          fail($sformatf("reset_alone: %s lost after APB resets cut field writes", waiting[index].describe()));
+      end
+  endtask
+
   task automatic test_reset_alone();
     bit [31:0] value;
+    apb_reset_cuts_field();
     default_payloads();
     for (int p = 0; p < 4; p++) begin
       traffic_source source = start_traffic(p, 1 << 30, 1.2);
@@ -1632,6 +1810,91 @@ module gse_engine_tb;
     counter_carries();
     check_hand_made();
     check_counters();
+    fifo_overflow();
+  endtask
+
+  // INPUT FIFO OVERFLOW
+  // Frames whose packets come faster than a partition parses them, so that its input FIFO fills. In both
+  // modes a frame holds a start fragment, 100 or more empty continuations (80 or more in mode N) and the end
+  // fragment of one PDU back to back. In mode N two partitions then receive 7,274 bytes of complete packets
+  // of 24 to 32 bytes in one frame. A frame of ordinary packets follows on every partition. Any of these
+  // PDUs may be lost, but every one that arrives must be exact, no descriptor may come for a PDU that was
+  // not sent, and the drop and error counters must grow by at least the number lost.
+  task automatic fifo_overflow();
+    bit [11:0] address[$];
+    for (int p = 0; p < 4; p++)
+      for (int event_index = 0; event_index < EVENTS; event_index++)
+        address.push_back(ADDR_COUNT + 12'(32 * p + 4 * event_index));
+    foreach (model[p]) begin
+      model[p].overload = 1;
+      model[p].write_back_overload = 1;
+    end
+
+    for (int mode = 0; mode < 2; mode++) begin
+      gse_pdu sent[$];
+      bit [31:0] start_counts[$];
+      bit [31:0] end_counts[$];
+      int lost = 0;
+      int counted = 0;
+      int delivered;
+      if (mode == 1)
+        set_rate(1);
+      apb_read_burst(address, start_counts);
+      for (int p = 0; p < 4; p++) begin
+        carrier_frame frame = new(6);
+        gse_pdu pdu = make_pdu(p, 6, 60, 2'(p % 3));
+        sent.push_back(pdu);
+        frame.add(packet_first(pdu, 8'hA0 + 8'(mode), 60), pdu);
+        repeat ((mode ? 80 : 100) + 10 * p)
+          frame.add(packet_middle(pdu, 8'hA0 + 8'(mode), 60, 0), pdu);
+        frame.add(packet_last(pdu, 8'hA0 + 8'(mode), 60), pdu);
+        queue_frame(p, frame);
+
+        if (mode == 1 && p % 2 == 0) begin
+          frame = new(5);
+          while (frame.size() + 32 <= 7274) begin
+            pdu = make_pdu(p, 5, random.range(20, 28), 2'b10);
+            sent.push_back(pdu);
+            frame.add(packet_complete(pdu), pdu);
+          end
+          queue_frame(p, frame, 100);
+        end
+
+        frame = new(7);
+        for (int index = 0; index < 3; index++) begin
+          pdu = make_pdu(p, 7, 100 + 10 * index, 2'(index));
+          sent.push_back(pdu);
+          frame.add(packet_complete(pdu), pdu);
+        end
+        queue_frame(p, frame, 100);
+      end
+      foreach (sent[index])
+        sent[index].may_lose = 1;
+      wait_feeds();
+      drain(20000.0, "errors, input FIFO overflow");
+      do begin
+        delivered = frames_out.delivered;
+        wait_ns(2000.0);
+      end while (frames_out.delivered != delivered);
+
+      apb_read_burst(address, end_counts);
+      foreach (sent[index])
+        if (sent[index].fate != FATE_DELIVERED)
+          lost++;
+      for (int p = 0; p < 4; p++)
+        for (int event_index = EVT_CRC; event_index < EVENTS; event_index++)
+          counted += int'(end_counts[EVENTS * p + event_index] - start_counts[EVENTS * p + event_index]);
+      if ($test$plusargs("verbose"))
+        $display("input FIFO overflow in mode %s: %0d of %0d PDUs lost, %0d drops and errors counted", mode ? "N" : "W", lost,
+                 sent.size(), counted);
+      if (counted < lost)
+        fail($sformatf("errors: %0d of %0d PDUs sent into a full input FIFO in mode %s lost, but the drop and error counters grew by %0d",
+                       lost, sent.size(), mode ? "N" : "W", counted));
+    end
+    foreach (model[p]) begin
+      model[p].overload = 0;
+      model[p].write_back_overload = 0;
+    end
   endtask
 
   // COUNTER CARRIES
@@ -1744,9 +2007,45 @@ module gse_engine_tb;
     wait_ns(3000.0);
     mod_hold = 0;
     drain(50000.0, "backpressure, full beam queue");
+    route_race();
     check_fates();
     check_hand_made();
     check_counters();
+  endtask
+
+  // One PDU at a time, raced by decisions for the handle that its descriptor is expected to carry. The guess
+  // is the handle of the descriptor two before, and a descriptor with another handle is routed as usual.
+  task automatic route_race();
+    localparam int TRIALS = 12;
+    desc_ready_percent = 100;
+    mod_ready_percent = 100;
+    route_hold_percent = 0;
+    route_latency = 4;
+    race_close = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      int p = trial % 4;
+      gse_pdu pdu = make_pdu(p, trial % 8, random.range(40, 100), 2'(trial % 3));
+      race_handle = handle_history.size() >= 2 ? handle_history[handle_history.size() - 2] : 0;
+      race_beam = -1;
+      race_beat_seen = 0;
+      race_pdu = null;
+      race_active = 1;
+      queue_frame(p, one_packet(pdu.carrier, packet_complete(pdu), pdu));
+      for (int waited = 0; waited < 50 && pdu.fate != FATE_DELIVERED; waited++)
+        wait_ns(100.0);
+      race_active = 0;
+      race_handle = -1;
+      if (pdu.fate != FATE_DELIVERED) begin
+        fail($sformatf("backpressure: %s not delivered after a raced route decision", pdu.describe()));
+        break;
+      end
+      wait_core(20);
+    end
+    if ($test$plusargs("verbose"))
+      $display("route decisions raced beat 0 of their descriptor in %0d of %0d trials", race_close, TRIALS);
+    if (race_close < TRIALS / 2)
+      fail($sformatf("bench scenario: decisions raced beat 0 of their descriptor in %0d of %0d trials", race_close, TRIALS));
+    drain(10000.0, "backpressure, raced decisions");
   endtask
 
   // BEAMS
