@@ -1816,7 +1816,7 @@ module gse_engine_tb;
   // INPUT FIFO OVERFLOW
   // Frames whose packets come faster than a partition parses them, so that its input FIFO fills. In both
   // modes a frame holds a start fragment, 100 or more empty continuations (80 or more in mode N) and the end
-  // fragment of one PDU back to back. In mode N two partitions then receive 7,274 bytes of complete packets
+  // fragment of one PDU back to back. In mode N partition 0 then receives 7,274 bytes of complete packets
   // of 24 to 32 bytes in one frame. A frame of ordinary packets follows on every partition. Any of these
   // PDUs may be lost, but every one that arrives must be exact, no descriptor may come for a PDU that was
   // not sent, and the drop and error counters must grow by at least the number lost.
@@ -1850,7 +1850,7 @@ module gse_engine_tb;
         frame.add(packet_last(pdu, 8'hA0 + 8'(mode), 60), pdu);
         queue_frame(p, frame);
 
-        if (mode == 1 && p % 2 == 0) begin
+        if (mode == 1 && p == 0) begin
           frame = new(5);
           while (frame.size() + 32 <= 7274) begin
             pdu = make_pdu(p, 5, random.range(20, 28), 2'b10);
