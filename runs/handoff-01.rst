@@ -39,4 +39,13 @@ constraints: 2 clocks, 122 inputs``). A copy with one SRAM pin renamed to an ins
 not exist printed ``Warning 363: ... pin 'u_context.u_table9.u_macro/A_DOUT[32]' not found.``,
 on which the target's check fails.
 
-Not yet run: the views, the flat SDCs and their load check on a final layout of either level.
+The partition of a trial build, 9e9a18a's flow with the input FIFO repair of 7c6b018 (a fresh
+clone, ``make reasm-final NUM_CORES=8``, 88 minutes to GDS and views; not signed off, since the
+RTL changed again after it), gave views of 59 arcs at each corner, among them ``scan_in`` and
+``scan_out`` against ``core_clk``, ``dmd_clk`` and ``scan_clk``, and ``car_*`` against
+``scan_clk``. ``make -f flow/backend.mk LEVEL=gse_reasm handoff_sdc`` on it wrote the func_w,
+func_n and shift SDCs flat, each with 418 input and output delays that name their reference
+register (``-reference_pin``), and each loaded alone with no warning, in 2.5 minutes for the
+three.
+
+Not yet run: the views and the flat SDCs of the top, and both levels on the repaired RTL.

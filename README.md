@@ -19,14 +19,26 @@ packet-buffer banks on the south edge. The routed partition of reasm-route-04 is
 
 ## Status
 
-Both levels of the clean build of `make signoff` end in **SIGNOFF PASS** in whole `signoff
+**The head's design is not signed off.** Four RTL defects found in simulation were repaired
+after the layouts below: a route decision taken one cycle before its descriptor's beat 0 was
+applied to it, mode N lost PDUs on 7,274-byte carrier frames at the rated load, an APB reset
+during a core-side field transfer wrote a cleared value into a core field, and the input FIFO
+overwrote unread entries when a frame outran the parser. The repairs are the route table of one
+entry per handle with two descriptor records per partition, a partition hold of 64 verified
+PDUs, handshake values that no reset changes, and the input FIFO's cut frames (specification,
+Router interface, Frame bursts, Resets and Cut frames). The bench has a case for each. With
+them came SRAM read ports held to 0.064 pF in every mode's constraints, timing views with the
+arcs of every mode, and hand-off constraints written flat (`runs/handoff-01.rst`). This RTL has
+not yet been laid out: every layout, sign-off run and figure below is of the RTL before it
+(ad79ee3 and earlier), and `tb/pending` lists what is open.
+
+The layouts of that earlier RTL: both levels of the clean build of `make signoff` end in **SIGNOFF PASS** in whole `signoff
 run`s: the partition (reasm-route-11) and the top (engine-route-21, the clean build's top taken
 forward at the head's scripts). The top also passed on engine-route-19 and -18, built in copied
 trees on reasm-route-10. Every own check passes on both. A clean build in one make at one thread
 count (reasm-route-12 and engine-route-22, 8b963f3) has built both levels to GDS and views and
 passed the partition's whole sign-off; the top's whole sign-off and the own checks of that make
-have not yet run. Open in `tb/pending`: that make's remaining steps, and the specification's
-cell limit, which differs from the requirements' estimate.
+did not run before it was stopped.
 
 - **Clean build in one make** (reasm-route-12 and engine-route-22: a fresh clone of 8b963f3
   with an empty build folder, `make -j4 signoff NUM_CORES=10 SIGNOFF_CORES=5`, 10 threads from
