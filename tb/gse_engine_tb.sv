@@ -1814,12 +1814,13 @@ module gse_engine_tb;
   endtask
 
   // INPUT FIFO OVERFLOW
-  // Frames whose packets come faster than a partition parses them, so that its input FIFO fills. In both
-  // modes a frame holds a start fragment, 100 or more empty continuations (80 or more in mode N) and the end
-  // fragment of one PDU back to back. In mode N partition 0 then receives 7,274 bytes of complete packets
-  // of 24 to 32 bytes in one frame. A frame of ordinary packets follows on every partition. Any of these
-  // PDUs may be lost, but every one that arrives must be exact, no descriptor may come for a PDU that was
-  // not sent, and the drop and error counters must grow by at least the number lost.
+  // Frames whose packets come faster than a partition parses them, so that its input FIFO fills and the frame
+  // is cut. In both modes a frame holds a start fragment, 100 or more empty continuations (80 or more in
+  // mode N) and the end fragment of one PDU back to back. In mode N partition 0 then receives 7,274 bytes of
+  // complete packets of 24 to 32 bytes in one frame. A frame of ordinary packets follows on every partition.
+  // Every PDU that arrives must be exact, and no descriptor may come for a PDU that was not sent. Only the
+  // PDUs behind a cut go uncounted, so a PDU lost ahead of one that was delivered from the same frame must
+  // be counted, and a frame whose last PDU is lost adds at least one count of its own.
   task automatic fifo_overflow();
     bit [11:0] address[$];
     for (int p = 0; p < 4; p++)
@@ -1831,11 +1832,9 @@ module gse_engine_tb;
     end
 
     for (int mode = 0; mode < 2; mode++) begin
-      gse_pdu sent[$];
+      carrier_frame frames[4][$];
       bit [31:0] start_counts[$];
       bit [31:0] end_counts[$];
-      int lost = 0;
-      int counted = 0;
       int delivered;
       if (mode == 1)
         set_rate(1);
@@ -1843,33 +1842,35 @@ module gse_engine_tb;
       for (int p = 0; p < 4; p++) begin
         carrier_frame frame = new(6);
         gse_pdu pdu = make_pdu(p, 6, 60, 2'(p % 3));
-        sent.push_back(pdu);
         frame.add(packet_first(pdu, 8'hA0 + 8'(mode), 60), pdu);
         repeat ((mode ? 80 : 100) + 10 * p)
           frame.add(packet_middle(pdu, 8'hA0 + 8'(mode), 60, 0), pdu);
         frame.add(packet_last(pdu, 8'hA0 + 8'(mode), 60), pdu);
-        queue_frame(p, frame);
+        frames[p].push_back(frame);
 
         if (mode == 1 && p == 0) begin
           frame = new(5);
           while (frame.size() + 32 <= 7274) begin
             pdu = make_pdu(p, 5, random.range(20, 28), 2'b10);
-            sent.push_back(pdu);
             frame.add(packet_complete(pdu), pdu);
           end
-          queue_frame(p, frame, 100);
+          frame.gap = 100;
+          frames[p].push_back(frame);
         end
 
         frame = new(7);
         for (int index = 0; index < 3; index++) begin
           pdu = make_pdu(p, 7, 100 + 10 * index, 2'(index));
-          sent.push_back(pdu);
           frame.add(packet_complete(pdu), pdu);
         end
-        queue_frame(p, frame, 100);
+        frame.gap = 100;
+        frames[p].push_back(frame);
+        foreach (frames[p][index]) begin
+          foreach (frames[p][index].packet_pdu[packet])
+            frames[p][index].packet_pdu[packet].may_lose = 1;
+          queue_frame(p, frames[p][index], frames[p][index].gap);
+        end
       end
-      foreach (sent[index])
-        sent[index].may_lose = 1;
       wait_feeds();
       drain(20000.0, "errors, input FIFO overflow");
       do begin
@@ -1878,18 +1879,39 @@ module gse_engine_tb;
       end while (frames_out.delivered != delivered);
 
       apb_read_burst(address, end_counts);
-      foreach (sent[index])
-        if (sent[index].fate != FATE_DELIVERED)
-          lost++;
-      for (int p = 0; p < 4; p++)
+      for (int p = 0; p < 4; p++) begin
+        int sent = 0;
+        int lost = 0;
+        int owed = 0;
+        int counted = 0;
+        foreach (frames[p][index]) begin
+          gse_pdu pdus[$];
+          int last_delivered = -1;
+          foreach (frames[p][index].packet_pdu[packet])
+            if (pdus.size() == 0 || pdus[pdus.size() - 1] != frames[p][index].packet_pdu[packet])
+              pdus.push_back(frames[p][index].packet_pdu[packet]);
+          foreach (pdus[order])
+            if (pdus[order].fate == FATE_DELIVERED)
+              last_delivered = order;
+          foreach (pdus[order])
+            if (pdus[order].fate != FATE_DELIVERED) begin
+              lost++;
+              if (order < last_delivered)
+                owed++;
+            end
+          if (last_delivered < pdus.size() - 1)
+            owed++;
+          sent += pdus.size();
+        end
         for (int event_index = EVT_CRC; event_index < EVENTS; event_index++)
           counted += int'(end_counts[EVENTS * p + event_index] - start_counts[EVENTS * p + event_index]);
-      if ($test$plusargs("verbose"))
-        $display("input FIFO overflow in mode %s: %0d of %0d PDUs lost, %0d drops and errors counted", mode ? "N" : "W", lost,
-                 sent.size(), counted);
-      if (counted < lost)
-        fail($sformatf("errors: %0d of %0d PDUs sent into a full input FIFO in mode %s lost, but the drop and error counters grew by %0d",
-                       lost, sent.size(), mode ? "N" : "W", counted));
+        if ($test$plusargs("verbose"))
+          $display("input FIFO overflow in mode %s, partition %0d: %0d of %0d PDUs lost, %0d counts owed, %0d drops and errors counted",
+                   mode ? "N" : "W", p, lost, sent, owed, counted);
+        if (counted < owed)
+          fail($sformatf("errors: partition %0d lost %0d of %0d PDUs sent into a full input FIFO in mode %s, which owe %0d counts, but counted %0d drops and errors",
+                         p, lost, sent, mode ? "N" : "W", owed, counted));
+      end
     end
     foreach (model[p]) begin
       model[p].overload = 0;
