@@ -48,8 +48,8 @@ module gse_router_if (
 
   // DESCRIPTOR RECORDS
   // Each partition fills two records in turn, so the prefix of its next PDU can
-  // be written while the previous descriptor still waits for the link. With one
-  // record, partitions that end PDUs together held up one another's writes.
+  // be written while the previous descriptor still waits for the link, where
+  // partitions that end PDUs together queue.
   logic [3:0][1:0][1:0]  record_state_q;
   logic [3:0][1:0][6:0]  record_handle_q;
   logic [3:0][1:0][12:0] record_length_q;
@@ -123,12 +123,18 @@ module gse_router_if (
       end
     end
 
-    assign record_free[p]     = record_state_q[p][record_fill_q[p]] == RECORD_EMPTY;
-    assign send_complete[p]   = record_state_q[p][record_send_q[p]] == RECORD_COMPLETE;
+    assign record_free[p] = record_state_q[p][record_fill_q[p]] == RECORD_EMPTY;
+
+    // Records complete in the order in which they are sent, so either one being
+    // complete means the next to send is. This keeps the send pointer out of the
+    // link's arbitration.
+    assign send_complete[p]   = (record_state_q[p][0] == RECORD_COMPLETE) | (record_state_q[p][1] == RECORD_COMPLETE);
     assign send_handle[p]     = record_handle_q[p][record_send_q[p]];
     assign send_length[p]     = record_length_q[p][record_send_q[p]];
     assign send_label_type[p] = record_label_type_q[p][record_send_q[p]];
     assign send_prefix[p]     = record_prefix_q[p][record_send_q[p]];
+
+    assert property (@(posedge clk) disable iff (!rst_n) send_complete[p] == (record_state_q[p][record_send_q[p]] == RECORD_COMPLETE));
   end
 
   // DESCRIPTOR LINK
@@ -206,28 +212,27 @@ module gse_router_if (
   // and a decision finds its descriptor by index. A descriptor is entered in
   // the cycle after its beat 0 is loaded, the first with that beat on the pins.
   // Lookups in that cycle hold only decisions taken before it, and none of them
-  // can hit the new entry.
+  // can hit the new entry. The record stays held in that cycle, so the entry is
+  // written from it and not from the link's arbitration.
   logic                     allocate_q;
-  logic [6:0]               allocate_handle_q;
-  logic [12:0]              allocate_length_q;
-  logic [1:0]               allocate_label_type_q;
+  logic [6:0]               allocate_handle;
+  logic [12:0]              allocate_length;
+  logic [1:0]               allocate_label_type;
   logic [HANDLES-1:0]       entry_valid_q;
   logic [HANDLES-1:0][12:0] entry_length_q;
   logic [HANDLES-1:0][1:0]  entry_label_type_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      allocate_q            <= 1'b0;
-      allocate_handle_q     <= '0;
-      allocate_length_q     <= '0;
-      allocate_label_type_q <= '0;
+      allocate_q <= 1'b0;
     end else begin
-      allocate_q            <= send_start;
-      allocate_handle_q     <= send_handle[send_winner];
-      allocate_length_q     <= send_length[send_winner];
-      allocate_label_type_q <= send_label_type[send_winner];
+      allocate_q <= send_start;
     end
   end
+
+  assign allocate_handle     = send_handle[send_index_q];
+  assign allocate_length     = send_length[send_index_q];
+  assign allocate_label_type = send_label_type[send_index_q];
 
   // ROUTE PORT
   // Two entries behind a registered ready: the second takes a decision that was
@@ -249,7 +254,7 @@ module gse_router_if (
   // beat 0 reached the pins. One that names the new handle is marked stale, so
   // it counts as a route error and leaves the entry alone.
   for (genvar e = 0; e < 2; e++) begin : g_stale
-    assign route_stale[e] = route_stale_q[e] | (allocate_q & route_handle_q[e] == allocate_handle_q);
+    assign route_stale[e] = route_stale_q[e] | (allocate_q & route_handle_q[e] == allocate_handle);
   end
 
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -349,7 +354,7 @@ module gse_router_if (
     logic entry_set;
     logic entry_clear;
 
-    assign entry_set   = allocate_q & (allocate_handle_q == 7'(h));
+    assign entry_set   = allocate_q & (allocate_handle == 7'(h));
     assign entry_clear = lookup_clear & (route_handle_q[0] == 7'(h));
 
     gse_clock_gate u_gate (
@@ -366,14 +371,14 @@ module gse_router_if (
         entry_label_type_q[h] <= '0;
       end else begin
         entry_valid_q[h]      <= entry_set;
-        entry_length_q[h]     <= allocate_length_q;
-        entry_label_type_q[h] <= allocate_label_type_q;
+        entry_length_q[h]     <= allocate_length;
+        entry_label_type_q[h] <= allocate_label_type;
       end
     end
   end
 
   // A handle is reused only after its pages are freed, which follows its decision.
-  assert property (@(posedge clk) disable iff (!rst_n) allocate_q |-> !entry_valid_q[allocate_handle_q]);
+  assert property (@(posedge clk) disable iff (!rst_n) allocate_q |-> !entry_valid_q[allocate_handle]);
 
   // EVENTS
   always_ff @(posedge clk or negedge rst_n) begin
