@@ -97,7 +97,10 @@ Runs
        label types, frames of 1,000 to 4,000 bytes, eight beams. Every PDU must be carried.
        Prints ``FIGURE throughput_w_mbps``. This run gives the activity for power.
    * - ``workload_n``
-     - The same in mode N at 1.53 Gb/s per partition. Prints ``FIGURE throughput_n_mbps``.
+     - The same in mode N at 1.53 Gb/s per partition. Prints ``FIGURE throughput_n_mbps``. Then
+       one 7,274-byte frame of 84-byte packets (80-byte PDUs, no label) on every partition, all
+       four starting together at the full carrier rate, beams at 1,000 bytes and decisions within
+       12 cycles: all 344 PDUs must be carried and no ``cell_drop`` counted.
    * - ``switch``
      - 1.3 Gb/s per partition. Mode W to N and back to W by ``CTRL`` writes, each made while a
        descriptor has sent beat 0 but not beat 1 and a modulator frame is half sent. The
@@ -107,7 +110,10 @@ Runs
        after it (a route error once the core is out of reset), a carrier reset with frames
        starting in the first cycle after it, and an APB reset in the middle of a write with a read
        of ``ID`` in the first cycle after it. Only PDUs in flight in the reset domain may be lost,
-       and the configuration returns to reset values after the APB reset.
+       and the configuration returns to reset values after the APB reset. First, with 64
+       contexts a partition waiting for their end fragments, eight APB resets of 120 to 155 ns
+       fall 45 to 80 ns after the setup phase of a ``PAYLOAD_b`` or ``TIMEOUT`` write: no
+       ``timeout`` may be counted and every PDU must arrive.
    * - ``reset_min``
      - From a random start state, each reset alone and all three together at their minimum
        lengths (60 ns, 120 ns, 120 ns), 0 to 7 ``apb_clk`` cycles into a ``TIMEOUT`` write that
@@ -132,12 +138,21 @@ Runs
        than the packet buffer holds) with short PDUs whose reservations wait behind them, eight
        PDUs of 2,040 bytes that hold all 128 pages while their decisions are held (every
        descriptor must still come out), a decision for an unknown handle and a second decision
-       for one handle. Register map and ``pslverr`` responses. Counters compared.
+       for one handle. Register map and ``pslverr`` responses. Counters compared. Last, frames
+       that outrun the parser fill the input FIFO: in both modes a start fragment, 80 to 130 empty
+       continuations and the end fragment back to back, and in mode N a 7,274-byte frame of 24-
+       to 32-byte packets. Delivered PDUs must be exact, no descriptor may name a PDU that was
+       not sent, a PDU lost ahead of a delivered one of the same frame must be counted, and a
+       frame whose last PDU is lost must add a count (specification, Cut frames).
    * - ``backpressure``
      - 1.0 Gb/s per partition with ``mod_tready`` at 40%, ``rtr_desc_ready`` at 50%, decisions
        held back, delayed and reordered, 20% route drops, and stalls of each link for 0.8 to
        1.5 us. Then, with ``mod_tready`` held, twelve PDUs routed to beam 7 fill its queue, so
        its decisions wait at the head of the route port with decisions for beam 1 behind them.
+       Last, twelve PDUs sent one at a time while the router presents, in every cycle, a decision
+       for the handle it expects next, each naming another beam: the decision taken in the first
+       cycle with beat 0 on the pins must route the PDU, and every earlier one counts a route
+       error.
    * - ``beams``
      - Payload lengths 64 to 7,274 bytes, beam loads in the ratio 1 to 20, a traffic stop after
        which every PDU must leave, then the loads reversed.
