@@ -173,6 +173,9 @@ SIGNOFF PASS, 28 checks (``reasm-route-12.rst``). The top of the same make, engi
 reached GDS and views with every routed database equal byte for byte to engine-route-21's and
 its own notch patch; the make was stopped in its sign-off at the end of the working session
 (``engine-route-22.rst``).
+``repairs-01.rst`` records the four RTL defects found after ad79ee3's layouts, their bench cases
+failing on that RTL, and the repairs, among them the partition's hold of 64 PDUs for mode N's
+long frames.
 ``handoff-01.rst`` records the views of every mode and the flat hand-off constraints, tried on the
 partition's synthesized netlist, and their load check failing on a bad input.
 ``notch-01.rst`` records the finish stage's notch patches, found on each routed layout
