@@ -146,7 +146,7 @@ did not run before it was stopped.
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Carried throughput, mode W | 12,000 Mb/s | 12,367 Mb/s, every PDU delivered | bench `workload_w`, 2f30508 |
-| Carried throughput, mode N | 6,000 Mb/s | 6,396 Mb/s, every PDU delivered | bench `workload_n`, 2f30508 |
+| Carried throughput, mode N | 6,000 Mb/s | 6,396 Mb/s, every PDU delivered; 7,274-byte frames of 80-byte PDUs on all four partitions at once carried whole | bench `workload_n`, 2f30508; the long frames on 0e5d7ed in CI (`runs/repairs-01.rst`) |
 | Switch W to N to W mid-stream | no packet lost or corrupted | passes | bench `switch`, 2f30508 |
 | Header to context decision | 6 core cycles | 5 cycles, RTL assertion on every lookup | bench, d33ef65 |
 | CRC-32 update of a 64-bit word | 1 cycle | one-cycle unit, RTL assertion against a byte-serial reference | bench, d33ef65 |
