@@ -193,8 +193,11 @@ again at 2f30508, and other results name the run that gave them.
      - The 64-byte continuation row of the back-to-back budget assumes the segment word goes with
        a data word, which the plan does not state.
      - low
-     - Open: to be stated from the cell writer's RTL.
-     - ``workload_n`` and ``labels`` carry 64-byte and longer packets
+     - The specification (Shortest packet back to back) states it from the cell writer's RTL:
+       the prefix or segment word is written in the packet's first cycle, beside the first data
+       word.
+     - ``workload_n`` and ``labels`` carry 64-byte and longer packets. No run sends 64-byte
+       continuation fragments back to back in mode N.
    * - R25
      - Between the release of ``core_rst_n`` and the end of the field sweep the core-side copies
        of ``PAYLOAD_b``, ``TIMEOUT`` and ``TICK_*`` hold their reset values, and a frame taken 6
