@@ -36,11 +36,19 @@ stage = "layout"
 reason = "scan chains are stitched after global placement"
 
 # CROSSINGS
+# Synthesis merges the top bit of each Gray pointer with the equal top bit of its binary count,
+# so that bit leaves from the binary register.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_input.write_gray_q"]
+from = ["u_input.write_gray_q", "u_input.write_binary_q[4]"]
 to = ["u_input.u_write_pointer_sync.stage1_q"]
 reason = "the input FIFO's write pointer crosses to the core clock as a Gray count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input.read_gray_q", "u_input.read_binary_q[4]"]
+to = ["u_input.u_read_pointer_sync.stage1_q"]
+reason = "the input FIFO's read pointer crosses to the carrier clock as a Gray count for the full flag"
 
 [[crossing]]
 scheme = "qualified"
