@@ -14,7 +14,8 @@ module gse_engine_tb;
   localparam int SHORT_PDU = 80;               // shortest PDU carried at the rated load
   localparam int SHORT_PACKET_W = 16;          // shortest packet back to back at the carrier rate, mode W
   localparam int SHORT_PACKET_N = 64;          // and in mode N
-  localparam int SCAN_CYCLES = 512;            // core cycles for one scan of the context table, upper bound
+  localparam int SWEEP_REST_CYCLES = 1792;     // longest scanner sweep, every context valid and freed, at rest
+  localparam int SWEEP_LOAD_CYCLES = 2560;     // and under the rated load
   localparam int CELL_FREE_CYCLES = 64;        // core cycles from a descriptor until its cells surely are free
   localparam int APB_WAIT_LIMIT = 500;         // apb_clk cycles; a core-side access waits out a reset
 
@@ -782,14 +783,22 @@ module gse_engine_tb;
       fail($sformatf("STATUS.rate_n stays %0d after CTRL.rate_n <= %0d", status[0], slow));
   endtask
 
+  // A context is freed within one sweep of the tick at which its age first exceeds the timeout. Its age
+  // counts from the tick of its write-back, which follows the packet's end on the carrier by up to 200 ns.
+  // The sweep is the longest one under the rated load while any traffic source runs.
   task automatic set_timeout(int ticks, int tick_cycles_w, int tick_cycles_n);
+    real tick_ns = rate_n ? tick_cycles_n * SLOW_PERIOD : tick_cycles_w * fast_period;
+    int sweep_cycles = SWEEP_REST_CYCLES;
+    foreach (feed[p])
+      if (feed[p].source != null)
+        if (feed[p].source.busy())
+          sweep_cycles = SWEEP_LOAD_CYCLES;
     apb_write(ADDR_TICK_W, 32'(tick_cycles_w));
     apb_write(ADDR_TICK_N, 32'(tick_cycles_n));
     apb_write(ADDR_TIMEOUT, 32'(ticks));
-    // tick of 8.333 ns in W, at most one tick late, plus two scans of the table
     foreach (model[p]) begin
-      model[p].timeout_low = (ticks - 1) * tick_cycles_w * 8.333 - 100.0;
-      model[p].timeout_high = (ticks + 2) * tick_cycles_w * 8.333 + 2 * SCAN_CYCLES * (rate_n ? 16.666 : 8.333) + 200.0;
+      model[p].timeout_low = (ticks - 1) * tick_ns - 100.0;
+      model[p].timeout_high = (ticks + 1) * tick_ns + sweep_cycles * (rate_n ? SLOW_PERIOD : fast_period) + 200.0;
     end
   endtask
 
@@ -1708,7 +1717,7 @@ module gse_engine_tb;
     wait_ns(model[p].timeout_high + 1000.0);
     queue_frame(p, one_packet(6, packet_last(pdu, 8'h61, 100), pdu));
 
-    // R4: a continuation longer than a scan of the table runs across the timeout
+    // R4: a continuation longer than a scanner sweep over the few open contexts runs across the timeout
     pdu = make_pdu(p, 7, 3300, 2'b00);
     queue_frame(p, one_packet(7, packet_first(pdu, 8'h71, 200), pdu));
     queue_frame(p, one_packet(7, packet_middle(pdu, 8'h71, 200, 3000), pdu), int'(model[p].timeout_low / 2.0 / DMD_PERIOD));
@@ -2383,7 +2392,8 @@ module gse_engine_tb;
 
   // Start fragments of 48 entries in one frame, then their end fragments one every 240 ns, so that each is
   // 122.5 ns older than the one before and the ages sweep from 0.3 us before the timeout to 5.5 us past it,
-  // more than a scan of the table. Each PDU is either delivered or counted once as timeout and once as orphan.
+  // more than a scanner sweep over these 48 contexts (at most 544 core cycles, 4.5 us). Each PDU is either
+  // delivered or counted once as timeout and once as orphan.
   // The end fragments are paced because a burst of them would overload egress.
   task automatic ctx_late_fragment_races_timeout(int round);
     localparam int RACED = 48;
@@ -2497,8 +2507,9 @@ module gse_engine_tb;
   endtask
 
   // The timeout on every partition with a tick of 8 core cycles: an end fragment 19.5 us after its start
-  // fragment continues the PDU, and one 29.5 us after it is an orphan of a freed context (TIMEOUT 20 us).
-  // The late PDU takes the entry of the run's first fragmented PDU.
+  // fragment continues the PDU, and one that comes 1 us after the latest time of its context's timeout is
+  // an orphan of a freed context (TIMEOUT 20 us). The late PDU takes the entry of the run's first fragmented
+  // PDU.
   task automatic timeout_every_partition();
     set_timeout(300, 8, 4);
     mark_events();
@@ -2508,7 +2519,8 @@ module gse_engine_tb;
       queue_frame(p, one_packet(2, packet_first(early, 8'h5A, 40), early));
       queue_frame(p, one_packet(0, packet_first(late, 8'(16 * p), 40), late));
       queue_frame(p, one_packet(2, packet_last(early, 8'h5A, 40), early), int'(19500.0 / DMD_PERIOD));
-      queue_frame(p, one_packet(0, packet_last(late, 8'(16 * p), 40), late), int'(10000.0 / DMD_PERIOD));
+      queue_frame(p, one_packet(0, packet_last(late, 8'(16 * p), 40), late),
+                  int'((model[p].timeout_high + 1000.0 - 19500.0) / DMD_PERIOD));
     end
     wait_feeds();
     drain(50000.0, "timeout on every partition");
