@@ -1772,24 +1772,30 @@ module gse_engine_tb;
     drain(100000.0, "errors, pages");
     route_latency = 4;
 
-    // every page in use: eight PDUs of 2,040 bytes take 16 pages each, so all 128 pages are reserved while
-    // their decisions are held, and every descriptor must still come out
-    begin
+    // every page in use, each by a PDU of its own: 32 one-page PDUs a partition reserve all 128 pages while
+    // their decisions are held, so every page number is a handle, and every descriptor must still come out.
+    // The round with three-byte labels and the round without labels take each label type bit of every
+    // route table entry both ways to the modulator stream.
+    for (int round = 0; round < 2; round++) begin
       int earlier = descriptors_seen;
       route_stop = 1;
-      for (p = 0; p < 4; p++)
-        for (int index = 0; index < 2; index++) begin
-          pdu = make_pdu(p, 4 + index, 2040, 2'b10, 2 * p + index);
-          queue_frame(p, one_packet(4 + index, packet_complete(pdu), pdu), 2);
+      for (p = 0; p < 4; p++) begin
+        frame = new(4 + round);
+        for (int index = 0; index < 32; index++) begin
+          pdu = make_pdu(p, 4 + round, 12 + index, round == 0 ? 2'b01 : 2'b10, index % BEAMS);
+          frame.add(packet_complete(pdu), pdu);
         end
+        queue_frame(p, frame, 2);
+      end
       wait_feeds();
-      for (int waited = 0; waited < 100 && descriptors_seen < earlier + 8; waited++)
+      for (int waited = 0; waited < 100 && descriptors_seen < earlier + 128; waited++)
         wait_ns(200.0);
-      if (descriptors_seen != earlier + 8)
-        fail($sformatf("errors: %0d of 8 descriptors out with every page reserved", descriptors_seen - earlier));
+      if (descriptors_seen != earlier + 128 || outstanding.num() != 128)
+        fail($sformatf("errors: %0d of 128 one-page PDUs described and %0d handles outstanding with every page reserved",
+                       descriptors_seen - earlier, outstanding.num()));
       route_stop = 0;
+      drain(50000.0, "errors, every handle");
     end
-    drain(50000.0, "errors, every page");
 
     // decision for a handle with no descriptor out, and a second decision for one handle
     begin
