@@ -2396,6 +2396,20 @@ module gse_engine_tb;
     end
   endfunction
 
+  // The three counts that the races judge, on every partition, read back to back.
+  task automatic read_race_counts(output int counts[4][EVENTS]);
+    int judged[3] = '{EVT_PDU_OK, EVT_ORPHAN, EVT_TIMEOUT};
+    bit [11:0] address[$];
+    bit [31:0] data[$];
+    for (int p = 0; p < 4; p++)
+      foreach (judged[index])
+        address.push_back(ADDR_COUNT + 12'(32 * p + 4 * judged[index]));
+    apb_read_burst(address, data);
+    for (int p = 0; p < 4; p++)
+      foreach (judged[index])
+        counts[p][judged[index]] = int'(data[3 * p + index]);
+  endtask
+
   // Start fragments of 48 entries in one frame, then their end fragments one every 240 ns, so that each is
   // 122.5 ns older than the one before and the ages sweep from 0.3 us before the timeout to 5.5 us past it,
   // more than a scanner sweep over these 48 contexts (at most 544 core cycles, 4.5 us). Each PDU is either
@@ -2405,10 +2419,9 @@ module gse_engine_tb;
     localparam int RACED = 48;
     gse_pdu raced[4][$];
     int start_count[4][EVENTS];
+    int end_count[4][EVENTS];
     set_timeout(240, 4, 2);
-    for (int p = 0; p < 4; p++)
-      for (int index = 0; index < EVENTS; index++)
-        read_count(p, index, start_count[p][index]);
+    read_race_counts(start_count);
     for (int p = 0; p < 4; p++) begin
       bit [7:0] ids[$];
       carrier_frame starts = new(p);
@@ -2425,20 +2438,18 @@ module gse_engine_tb;
     end
     wait_feeds();
     drain(50000.0, "ctx_late_fragment_races_timeout");
+    read_race_counts(end_count);
     for (int p = 0; p < 4; p++) begin
-      int end_count[EVENTS];
       int delivered = 0;
-      for (int index = 0; index < EVENTS; index++)
-        read_count(p, index, end_count[index]);
       foreach (raced[p][index])
         if (raced[p][index].fate == FATE_DELIVERED)
           delivered++;
-      if (end_count[EVT_TIMEOUT] - start_count[p][EVT_TIMEOUT] != RACED - delivered
-          || end_count[EVT_ORPHAN] - start_count[p][EVT_ORPHAN] != RACED - delivered
-          || end_count[EVT_PDU_OK] - start_count[p][EVT_PDU_OK] != delivered)
+      if (end_count[p][EVT_TIMEOUT] - start_count[p][EVT_TIMEOUT] != RACED - delivered
+          || end_count[p][EVT_ORPHAN] - start_count[p][EVT_ORPHAN] != RACED - delivered
+          || end_count[p][EVT_PDU_OK] - start_count[p][EVT_PDU_OK] != delivered)
         fail($sformatf("ctx_late_fragment_races_timeout: partition %0d delivered %0d of %0d raced PDUs, counted %0d timeouts, %0d orphans and %0d pdu_ok",
-                       p, delivered, RACED, end_count[EVT_TIMEOUT] - start_count[p][EVT_TIMEOUT], end_count[EVT_ORPHAN] - start_count[p][EVT_ORPHAN],
-                       end_count[EVT_PDU_OK] - start_count[p][EVT_PDU_OK]));
+                       p, delivered, RACED, end_count[p][EVT_TIMEOUT] - start_count[p][EVT_TIMEOUT],
+                       end_count[p][EVT_ORPHAN] - start_count[p][EVT_ORPHAN], end_count[p][EVT_PDU_OK] - start_count[p][EVT_PDU_OK]));
       if ($test$plusargs("verbose"))
         $display("ctx_late_fragment_races_timeout round %0d partition %0d: %0d of %0d delivered", round, p, delivered, RACED);
     end
@@ -2484,7 +2495,7 @@ module gse_engine_tb;
       end
       queue_frame(p, one_packet(7, packet_complete(whole), whole), 2);
       for (int carrier = 0; carrier < 7; carrier++)
-        queue_frame(p, one_packet(carrier, packet_last(open_pdu[carrier], 8'(200 + carrier), 1000), open_pdu[carrier]), 150);
+        queue_frame(p, one_packet(carrier, packet_last(open_pdu[carrier], 8'(200 + carrier), 1000), open_pdu[carrier]), 10);
     end
     wait_feeds();
     drain(50000.0, "cells after the races");
@@ -2504,7 +2515,7 @@ module gse_engine_tb;
         queue_frame(p, one_packet(carrier, packet_first(open_pdu[carrier], 8'(224 + carrier), 1000), open_pdu[carrier]), 2);
       end
       for (int carrier = 0; carrier < 8; carrier++)
-        queue_frame(p, one_packet(carrier, packet_last(open_pdu[carrier], 8'(224 + carrier), 1000), open_pdu[carrier]), 150);
+        queue_frame(p, one_packet(carrier, packet_last(open_pdu[carrier], 8'(224 + carrier), 1000), open_pdu[carrier]), 10);
       queue_frame(p, one_packet(0, packet_complete(whole), whole), 400);
     end
     wait_feeds();
