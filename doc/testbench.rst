@@ -73,7 +73,7 @@ Every run checks the following throughout:
   (descriptors, route drops, route errors, frames and PDUs sent).
 
 A PDU may be lost only when it was in flight in a domain that was reset, or when the model cannot
-tell whether a limit was reached (a context whose idle time is within a tick and two table scans
+tell whether a limit was reached (a context whose idle time is within a tick and one scanner sweep
 of the timeout, or cell use that depends on how fast egress drains). Such a PDU may be missing,
 but if it arrives it must be intact. The model counts a PDU's cells from the start of its frame
 until 64 core cycles after its descriptor, which bounds the engine's use from above.
@@ -135,9 +135,10 @@ Runs
        fragment's header before its fragment ID, which must leave the live context), a timeout
        followed by a late end fragment, a 3,000-byte continuation that runs across the timeout
        (it must be delivered), cell exhaustion, four 4,096-byte PDUs completing together (more
-       than the packet buffer holds) with short PDUs whose reservations wait behind them, eight
-       PDUs of 2,040 bytes that hold all 128 pages while their decisions are held (every
-       descriptor must still come out), a decision for an unknown handle and a second decision
+       than the packet buffer holds) with short PDUs whose reservations wait behind them, 128
+       one-page PDUs, 32 on each partition, that hold all 128 pages while their decisions are
+       held, once with 3-byte labels and once without (every descriptor must come out with 128
+       handles outstanding, and every PDU must keep its label type), a decision for an unknown handle and a second decision
        for one handle. Register map and ``pslverr`` responses. Counters compared. Last, frames
        that outrun the parser fill the input FIFO: in both modes a start fragment, 80 to 130 empty
        continuations and the end fragment back to back, and in mode N a 7,274-byte frame of 24-
@@ -177,7 +178,8 @@ Runs
        and the freed chains must come back onto it, frames that end
        exactly behind a packet header (four length errors), and a timeout on every partition
        with a tick of 8 core cycles: an end fragment 19.5 us after its start fragment is matched
-       and one 29.5 us after it is an orphan (``TIMEOUT`` 20 us). Counters compared.
+       and one that comes 1 us after the latest time of its timeout is an orphan (``TIMEOUT``
+       20 us). Counters compared.
 
 Context pipeline cases
 ----------------------
@@ -215,8 +217,8 @@ overloaded while the headers inside a frame still come at the carrier rate.
    * - ``ctx_late_fragment_races_timeout``
      - ``TIMEOUT`` 240 ticks of 4 cycles (8 us). 48 start fragments on random entries in one
        frame, then their end fragments one every 240 ns, so that their ages step by 122.5 ns
-       from 0.3 us before the timeout to 5.5 us after it, which is more than a scan of the
-       table. Three rounds at different offsets
+       from 0.3 us before the timeout to 5.5 us after it, which is more than a scanner sweep
+       over these 48 contexts (at most 544 core cycles, 4.5 us). Three rounds at different offsets
      - per partition and round, the ``timeout`` and ``orphan`` counts both equal the raced PDUs
        that were not delivered, ``pdu_ok`` equals those delivered, and no PDU is altered
    * - ``ctx_write_back_meets_scan``
@@ -258,12 +260,12 @@ in N.
 Mutants
 -------
 
-Sign-off's mutant check, in the partition's sign-off of reasm-route-06 (bench of 414970b, RTL of
-d33ef65), catches 27 of 30 mutants over all modules and 15 of 20 in control logic in ``gse_reasm``,
-with three more drawn that are equivalent. In ``gse_engine`` the check run alone (``--only
-lock,design,bench,mutants``), with the bench at 1e9d3a7 and the RTL at 462141d, catches 30 of 30
-and 20 of 20. The survivors of ``gse_reasm`` change nothing that a port of the engine shows, so no
-short test can catch them:
+Sign-off's mutant check on the repaired RTL, in CI on a clean clone of 0e5d7ed, catches 27 of
+30 mutants over all modules and 15 of 20 in control logic in ``gse_reasm``, and 28 of 30 and 20
+of 20 in ``gse_engine``. One top survivor, bit 0 of a route table entry's label type stuck at 0,
+is caught by ``errors`` since the bench gives every page of the packet buffer a PDU of its own
+(checked with the mutant made by hand; the check's own draw has not run on that bench yet). The
+other survivors change nothing that a port of the engine shows, so no short test can catch them:
 
 .. list-table::
    :header-rows: 1
@@ -281,15 +283,19 @@ short test can catch them:
    * - ``verdict_check_q`` loaded in every cycle but the completing one
      - A packet never completes in the cycle after its decision or after another packet's
        completion, so the value loaded a cycle early is the same.
-   * - parser valid term inverted, and ``busy`` of the scanner inverted, in the entry gate's
-       activity
+   * - parser valid term inverted, and the egress queue's term of ``busy`` stuck at 1, in the
+       entry gate's activity
      - Both keep the gate open while the partition is idle (or pause the gated domain for one
-       cycle). The gated logic keeps its state, so only clock activity changes.
+       cycle). The gated logic keeps its state, so only clock activity and the phase of the
+       timeout tick change, and no port rule covers either.
    * - ``header_lookup`` stuck at 1 in the table request
      - It adds table reads at the scanner's index whose data no stage takes.
    * - ``cur_first_q`` without reset
      - It is cleared by the first clock edge after reset and acts only with ``cur_valid_q``,
        which is reset.
+   * - egress read FIFO entries without reset (``gse_engine``)
+     - Every entry is written before it is read, since the reset count gates each pop and each
+       output.
 
 The bench adds, for the mutants that a port does show, an end fragment too short for its CRC at
 a frame end (a lookup would free the live context), Total Length above 4,096 bytes on a live
