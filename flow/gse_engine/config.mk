@@ -83,10 +83,14 @@ export SETUP_REPAIR_ARGS = -skip_buffering
 # the round's 1.5 ns electrical limit. On engine-route-13 that repair strung 20 rebuffer cells in
 # series on one net and the top read -0.284 ns; eco2.tcl now removes such chains and repairs
 # again without buffering, as the placement does.
-# It removes no buffer: on the repaired RTL's top, its first move under the incremental global
-# route stopped the round with GRT-0703 (no routed segment reaches a pin), the failure of a
-# removed buffer's two routes merged into one.
-export ECO2_SETUP_REPAIR_ARGS = -skip_buffer_removal
+# On the repaired RTL's top, every setup pass of the round that may remove a buffer stopped at its
+# first move under the incremental global route with GRT-0703 (no routed segment reaches a pin),
+# the failure of a removed buffer's two routes merged into one: the first pass with every move,
+# and with buffer removal skipped there, the chain pass after it. The round therefore repairs in
+# one pass, without buffer removal or buffering. Its electrical repair and the third round's slow
+# drivers still buffer, and the first pass with buffering had left the worst path, an SRAM read,
+# where it found it (-0.267 ns).
+export ECO2_SETUP_REPAIR_ARGS = -skip_buffering -skip_buffer_removal
 # At placement, a first setup pass may buffer and its rebuffer chains are removed before the
 # pass above (flow/gse_engine/place.tcl): without buffering, placement of bca7a3a stopped at
 # -1.479 ns on long wires of the re-encapsulator.
