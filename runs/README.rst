@@ -58,6 +58,8 @@ engine-route-20  gse_engine  0ec7d6e  routed, ECO 4, GDS  +0.1600   0.000     +0
 engine-route-21  gse_engine  a0cc8b7  routed, ECO 4, GDS  +0.0882   0.000     +0.0689    0         0           1,315,540
 reasm-route-12   gse_reasm   8b963f3  routed, ECO 3, GDS  +0.0871   0.000     +0.0729    0         0           1,055,530
 engine-route-22  gse_engine  8b963f3  routed, ECO 4, GDS  not run   not run   not run    0         not run     not read
+reasm-route-13   gse_reasm   5c25460  routed, ECO 3, GDS  +0.3302   0.000     +0.0733    0         0           1,203,200
+engine-route-23  gse_engine  712dd0d  ECO 2 (stopped)     -0.81     not read  +0.01      0         not run     not read
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after

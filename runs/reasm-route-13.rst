@@ -1,0 +1,49 @@
+reasm-route-13: the partition of the repaired RTL
+=================================================
+
+The partition of ``make -j4 signoff NUM_CORES=10 SIGNOFF_CORES=5`` in a fresh clone of 712dd0d,
+continued from the stamps of a partition build of the same partition RTL that had stopped in its
+second ECO round (the head's later commits change only the top's router interface, documents and
+the bench). Synthesis gives 51,480 cells. The outline is derived again from both netlists: die
+1263.36 x 1988.28 um, core 1243.20 x 1965.60 um, 51.9% at floorplan.
+
+Flow figures
+------------
+
+* Round 1 ended at +0.07 ns hold and +0.08 ns setup on its routed extraction; round 2 changed 297
+  nets, round 3 began at +0.33 ns setup and +0.07 ns hold and changed 28 nets.
+* GDS, views (one corner a session) and the flat hand-off SDCs of all three modes were written,
+  and each SDC loaded beside the netlist and views alone.
+
+Sign-off
+--------
+
+The make's own sign-off run failed ``crossings`` on six unlisted bits: the read pointer's
+synchronizer that the input FIFO's full flag added, and the top bit of each Gray pointer, which
+synthesis merges with the equal top bit of the binary count::
+
+  fail unlisted/func_w: 6 crossings with no [[crossing]] entry: u_input.read_binary_q[4] (core_fast)
+  to u_input.u_read_pointer_sync.stage1_q[4] (dmd_clk), u_input.read_gray_q[3] (core_fast) ...
+
+2f4a2b1 lists both pointer synchronizers, and ``--only crossings`` then passed 13 of 13. The whole
+run was stopped and run again at 5c25460 (the new crossing entries and the bench with the
+every-handle case), ``signoff run signoff/gse_reasm.toml -D tree=build -j 5``, 103 minutes:
+
+=====================  ==================================  ==================================
+Figure                 reasm-route-12 (ad79ee3's RTL)      reasm-route-13
+=====================  ==================================  ==================================
+synthesized cells      47,074                              51,480
+die area               2.320 mm2                           2.512 mm2
+standard-cell area     1,055,530 um2                       1,203,200 um2
+setup slack            +0.0871 ns                          +0.3302 ns
+hold slack             +0.0729 ns                          +0.0733 ns
+power                  43.10 mW                            43.54 mW
+=====================  ==================================  ==================================
+
+27 checks pass, among them slack (63 items, every mode and corner), drc, lvs, antenna, ir,
+crossings, bench (16 of 16, 73 s), gatesim, coverage and mutants. ``record`` fails, since
+``runs/signoff.csv`` still holds the figures of reasm-route-12's layout (cell area, die and core
+area, setup slack, cells, endpoints and wire length differ beyond their bounds). The rows are
+written by a whole run with ``--record``, which has not been made. ``lock`` read N/A in this
+run (the specification's limits were not where the run looked for them); ``--only lock`` at
+5c25460 passed 2 of 2. The partition is therefore not signed off: SIGNOFF FAIL on ``record``.

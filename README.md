@@ -28,9 +28,14 @@ entry per handle with two descriptor records per partition, a partition hold of 
 PDUs, handshake values that no reset changes, and the input FIFO's cut frames (specification,
 Router interface, Frame bursts, Resets and Cut frames). The bench has a case for each. With
 them came SRAM read ports held to 0.064 pF in every mode's constraints, timing views with the
-arcs of every mode, and hand-off constraints written flat (`runs/handoff-01.rst`). This RTL has
-not yet been laid out: every layout, sign-off run and figure below is of the RTL before it
-(ad79ee3 and earlier), and `tb/pending` lists what is open.
+arcs of every mode, and hand-off constraints written flat (`runs/handoff-01.rst`). On this RTL
+the partition is laid out to GDS and views (reasm-route-13, 51,480 cells on a die derived again
+from the larger netlists, 1263.36 x 1988.28 um): its whole sign-off run passes 27 checks (setup
++0.3302 ns, hold +0.0733 ns in every mode and corner, 43.54 mW) and fails only `record`, since
+`runs/signoff.csv` still holds the earlier layout's figures. The top of the same build stopped in
+its second ECO round on a router error (engine-route-23) and has no GDS or sign-off yet. Every
+other layout, sign-off run and figure below is of the RTL before the repairs (ad79ee3 and
+earlier), and `tb/pending` lists what is open.
 
 The layouts of that earlier RTL: both levels of the clean build of `make signoff` end in **SIGNOFF PASS** in whole `signoff
 run`s: the partition (reasm-route-11) and the top (engine-route-21, the clean build's top taken
