@@ -70,12 +70,15 @@ SYNTH_SETTINGS = DESIGN_NAME VERILOG_FILES SYNTH_HIERARCHICAL SYNTH_BLACKBOXES A
 $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(VERILOG_FILES) $(SDC_FILE) $(wildcard constraints/$(LEVEL)/ports.toml),$(SYNTH_SETTINGS))
 
+# A netlist that comes out as before keeps its date (and the stamp takes that date), so that a
+# change to the RTL's comments alone redoes no later stage.
 $(BUILD)/synth.v: $(BUILD)/synth.stamp $(VIEWS)
 	rm -rf $(BUILD)/orfs
 	env -u MAKEFLAGS -u MFLAGS $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(LEVEL)/config.mk \
 	  WORK_HOME=$(BUILD)/orfs NUM_CORES=$(NUM_CORES) $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v
-	cp $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v $@
 	cp $(BUILD)/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/synth_stat.txt $(BUILD)/synth_stat.txt
+	@cp $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; touch -r $@ $<; echo "$@ unchanged"; else mv $@.new $@; fi
 
 # OUTLINE
 $(OUTLINE): $(dir $(BUILD))gse_reasm/synth.v $(dir $(BUILD))gse_engine/synth.v $(SCRIPTS)/outline.tcl

@@ -134,8 +134,8 @@ module gse_engine (
   );
 
   // TICK DIVIDER FOR THE RATE IN EFFECT
-  // The register reloads after a field update or a rate change, so timestamps
-  // keep real time across a switch.
+  // The register takes the new setting after a field update or a rate change; each
+  // partition's tick divider takes it when its count runs out.
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       rate_seen_q    <= 1'b0;

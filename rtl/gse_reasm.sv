@@ -215,8 +215,8 @@ module gse_reasm (
     end
   end
 
-  // The divider reloads from the current rate's setting at every tick, so time stays true
-  // across a rate change.
+  // Each time its count runs out, the divider takes TICK_W or TICK_N as the rate in effect
+  // selects: a tick in progress at a rate switch or a TICK_* write ends on its old count.
   always_ff @(posedge core_gated_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       tick_count_q <= '0;
