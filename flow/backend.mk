@@ -119,6 +119,9 @@ export SLOW_DRIVER_SLEW ?= 0.8
 # SRAMs' inputs.
 ECO_HOLD_ROUND ?= 0
 export ECO4_HOLD_MARGIN ?= 0.05
+# The same round delays the clock of each register that captures a failing setup path by up to
+# USEFUL_SKEW_STEPS buffers (useful_skew.tcl); 0 leaves the clocks as they are.
+export USEFUL_SKEW_STEPS ?= 0
 export SRAM_HOLD_MARGIN ?= 0.10
 # The same round moves each register clock pin whose slew exceeds CLOCK_PIN_SLEW (ns, slow
 # corner) to the nearest tree buffer that its net drives, within CLOCK_PIN_DISTANCE (um)
@@ -177,7 +180,7 @@ $(BUILD)/12_eco3.odb: $(BUILD)/11_eco2.odb $(BUILD)/eco3.stamp
 	@test -f $@
 
 $(BUILD)/eco4.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/eco_route.tcl constraints/$(LEVEL)/shift.sdc $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/clock_pin_slew.tcl $(SDC_FILE),REPAIR_DONT_USE ECO4_INPUT ECO2_SETUP_MARGIN ECO4_HOLD_MARGIN SRAM_HOLD_MARGIN CLOCK_PIN_SLEW CLOCK_PIN_DISTANCE SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN)
+	$(call stamp,$(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/eco_route.tcl constraints/$(LEVEL)/shift.sdc $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/clock_pin_slew.tcl $(SCRIPTS)/useful_skew.tcl $(SDC_FILE),REPAIR_DONT_USE ECO4_INPUT ECO2_SETUP_MARGIN ECO4_HOLD_MARGIN SRAM_HOLD_MARGIN CLOCK_PIN_SLEW CLOCK_PIN_DISTANCE USEFUL_SKEW_STEPS SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN)
 
 $(BUILD)/13_eco4.odb: $(BUILD)/$(ECO4_INPUT) $(BUILD)/eco4.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports

@@ -138,6 +138,14 @@ export SLOW_DRIVER_ROUNDS = 3
 # hold at 0.03 ns or more on its own figures, and its routing moved one packet-buffer SRAM data
 # input to -0.0105 ns at sign-off's fast corner.
 export ECO_HOLD_ROUND = 1
+# In that round, a register that captures a failing setup path takes up to three buffers ahead of
+# its clock pin (flow/scripts/useful_skew.tcl). On the repaired RTL's top the third round left 50
+# endpoints in the re-encapsulator and the packet buffer's read data between -0.383 and +0.05 ns
+# on the routed extraction (u_reencap.cut_state_q[0] to _83466_ the worst), long paths whose
+# cells were already sized up or buffered; on that database 75 buffers of sg13g2_buf_4 on 48
+# clock pins, each pin kept within about a buffer of the latest register arrival, left -0.037 ns
+# before the hold repair.
+export USEFUL_SKEW_STEPS = 3
 
 # GLOBAL ROUTE
 # The partition's adjustments left 1,179 gcells of overflow at the top, 817 of them on Metal5 and

@@ -8,8 +8,11 @@
 # Here every register clock pin whose slew exceeds limit (ns, at the slow corner) and whose net
 # also drives buffers of the tree moves to the output net of the nearest of those buffers, if it
 # lies within max_distance (um): a leaf of the same clock, one buffer later, as the registers
-# beside it. The routing session that follows draws the changed nets. Returns the pins moved; a
-# pin over the limit that has no such buffer stops the round.
+# beside it. The routing session that follows draws the changed nets. Returns the pins moved. A
+# pin over the limit with no such buffer stays and is listed, as it is after the round by
+# report_slow_clock_pins: the limit here is the flow's, at the slow corner, and sign-off's clocks
+# check judges the specification's at the typical one. On the repaired RTL's top the clock mux
+# flop u_clocks.u_apb_test_mux.enable1_q read 0.174 ns with no buffer on its net within 100 um.
 proc move_slow_clock_pins {limit max_distance} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -38,8 +41,9 @@ proc move_slow_clock_pins {limit max_distance} {
       }
     }
     if {$best eq "" || $best_distance > $max_distance} {
-      error [format "clock pin slew: %s has %.3f ns (limit %.3f) and no buffer of its net within %g um" \
-        $name $slew $limit $max_distance]
+      puts [format "Clock pin %s (%.3f ns) stays: no buffer of its net within %g um" \
+        $name $slew $max_distance]
+      continue
     }
     set target [$best getNet]
     puts [format "Clock pin %s (%.3f ns) on net %s moves to %s of %s, %.1f um away" \

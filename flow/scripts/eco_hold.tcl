@@ -51,6 +51,17 @@ global_route -start_incremental
 move_slow_clock_pins $::env(CLOCK_PIN_SLEW) $::env(CLOCK_PIN_DISTANCE)
 estimate_parasitics -placement
 read_corner_spef $spef
+# Registers that capture failing setup paths take a later clock (useful_skew.tcl), ahead of the
+# hold repair, which then restores the hold margin at their data pins.
+if {$::env(USEFUL_SKEW_STEPS) > 0} {
+  source flow/scripts/useful_skew.tcl
+  if {[delay_capture_clocks $::env(ECO2_SETUP_MARGIN) $::env(ECO4_HOLD_MARGIN) $::env(USEFUL_SKEW_STEPS) \
+         sg13g2_buf_4 eco4_skew]} {
+    estimate_parasitics -placement
+    read_corner_spef $spef
+    report_worst_slack -max
+  }
+}
 
 # SRAM CLOCK PINS
 # A clock uncertainty on a pin takes the place of its clock's for the paths that it captures. The
