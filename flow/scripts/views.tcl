@@ -9,6 +9,16 @@ set input $::env(BUILD)/final.odb
 # selects no mode, so the arcs of func_w, func_n and shift all stand in one view.
 set mode views
 source flow/scripts/load.tcl
+# The arcs count from the level's clock pins through its own tree: with ideal clocks a
+# partition's clock-to-output leaves out its insertion delay (0.64 ns where the routed partition
+# reads 2.89 ns from core_clk to egr_req_length[4] at the slow corner), and the top then times those paths
+# early. views.sdc, unlike the modes' SDCs, does not propagate the clocks itself.
+set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+  if {![get_property $clock is_propagated]} {
+    error "views: clock [get_property $clock full_name] is ideal, so the views would leave out the clock tree"
+  }
+}
 source flow/scripts/via_resistance.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
