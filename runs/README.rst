@@ -58,8 +58,9 @@ engine-route-20  gse_engine  0ec7d6e  routed, ECO 4, GDS  +0.1600   0.000     +0
 engine-route-21  gse_engine  a0cc8b7  routed, ECO 4, GDS  +0.0882   0.000     +0.0689    0         0           1,315,540
 reasm-route-12   gse_reasm   8b963f3  routed, ECO 3, GDS  +0.0871   0.000     +0.0729    0         0           1,055,530
 engine-route-22  gse_engine  8b963f3  routed, ECO 4, GDS  not run   not run   not run    0         not run     not read
-reasm-route-13   gse_reasm   5c25460  routed, ECO 3, GDS  +0.3302   0.000     +0.0733    0         0           1,203,200
+reasm-route-13   gse_reasm   d799f6a  routed, ECO 3, GDS  +0.3302   0.000     +0.0733    0         0           1,203,200
 engine-route-23  gse_engine  712dd0d  ECO 2 (stopped)     -0.81     not read  +0.01      0         not run     not read
+engine-route-24  gse_engine  0b475a0  routed, ECO 4, GDS  -1.482    -7.436    -0.229     0         not run     not read
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -178,6 +179,14 @@ its own notch patch; the make was stopped in its sign-off at the end of the work
 ``repairs-01.rst`` records the four RTL defects found after ad79ee3's layouts, their bench cases
 failing on that RTL, and the repairs, among them the partition's hold of 64 PDUs for mode N's
 long frames.
+reasm-route-13 is the partition of the repaired RTL, in a fresh clone's build of 712dd0d at 10
+threads; its whole run with ``--record`` at d799f6a ends in SIGNOFF PASS (``reasm-route-13.rst``).
+engine-route-23 is the top of that build, stopped in its second ECO round with GRT-0703
+(``engine-route-23.rst``). engine-route-24 takes it on from that round in the same folder (its
+rounds 2 and 3 at d799f6a, round 4 with the useful-skew step at 0b475a0); its figures are the flat
+own checks' (flat-16: func_w setup at the slow corner, shift hold), since its tree and repairs were
+made against partition views with ideal clocks, which the flow's own figures cannot show
+(``engine-route-24.rst``).
 ``handoff-01.rst`` records the views of every mode and the flat hand-off constraints, tried on the
 partition's synthesized netlist, and their load check failing on a bad input.
 ``notch-01.rst`` records the finish stage's notch patches, found on each routed layout
@@ -269,6 +278,15 @@ flat-15        both        a0cc8b7  final (engine-route-21)          targets, fl
                                                                      every mode and corner: shift hold +0.009 ns
                                                                      fast, skew 0.519 ns slow, insertion
                                                                      4.551 ns slow
+xcheck-11      both        0b475a0  final (engine-route-24)          no unknown control output after reset
+scan-sim-11    both        0b475a0  final (engine-route-24)          partition alone 4 chains, 3,002 cycles;
+                                                                     the 20 chains not finished
+idle-power-09  both        0b475a0  final with parasitics            idle 24.84 mW, 8.7% of workload (286.63 mW)
+                                    (engine-route-24)
+flat-16        both        0b475a0  final (engine-route-24)          targets pass; flat timing fails (func_w
+                                                                     setup -1.482 ns slow, shift hold
+                                                                     -0.229 ns slow), clock tree fails (skew
+                                                                     1.091 ns slow), insertion 4.960 ns slow
 =============  ==========  =======  ===============================  ==========================================
 
 The records of xcheck-01, scan-sim-01 and idle-power-01 each show their check failing on a bad

@@ -43,7 +43,17 @@ power                  43.10 mW                            43.54 mW
 27 checks pass, among them slack (63 items, every mode and corner), drc, lvs, antenna, ir,
 crossings, bench (16 of 16, 73 s), gatesim, coverage and mutants. ``record`` fails, since
 ``runs/signoff.csv`` still holds the figures of reasm-route-12's layout (cell area, die and core
-area, setup slack, cells, endpoints and wire length differ beyond their bounds). The rows are
-written by a whole run with ``--record``, which has not been made. ``lock`` read N/A in this
-run (the specification's limits were not where the run looked for them); ``--only lock`` at
-5c25460 passed 2 of 2. The partition is therefore not signed off: SIGNOFF FAIL on ``record``.
+area, setup slack, cells, endpoints and wire length differ beyond their bounds). ``lock`` read
+N/A in this run (the specification's limits were not where the run looked for them); ``--only
+lock`` at 5c25460 passed 2 of 2.
+
+The whole run with ``--record`` was made at d799f6a on the same tree, ``signoff run
+signoff/gse_reasm.toml -D tree=build -j 5 --record``, 92 minutes, beside the top's ECO rounds at
+10 threads. It ends in **SIGNOFF PASS**, 28 checks (lock among them, 2 of 2), with the figures of
+the table above, and wrote the partition's rows of ``runs/signoff.csv`` (15 figures;
+``record`` itself reads N/A in a run that writes them)::
+
+  SIGNOFF PASS gse_reasm: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+  figures: synth_cells=51480 die_area_um2=2.5119e+06 core_area_um2=2.4436e+06
+  cell_area_um2=1.2032e+06 wire_length_um=3.9633e+06 power_mw=43.535 setup_slack_ns=0.33024
+  hold_slack_ns=0.073294 timed_endpoints=91874 exceptions=27 excepted_endpoints=21102

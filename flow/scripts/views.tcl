@@ -11,8 +11,8 @@ set mode views
 source flow/scripts/load.tcl
 # The arcs count from the level's clock pins through its own tree: with ideal clocks a
 # partition's clock-to-output leaves out its insertion delay (0.64 ns where the routed partition
-# reads 2.89 ns from core_clk to egr_req_length[4] at the slow corner), and the top then times those paths
-# early. views.sdc, unlike the modes' SDCs, does not propagate the clocks itself.
+# reads 2.89 ns from core_clk to egr_req_length[4] at the slow corner), and the top then times
+# those paths early. views.sdc, unlike the modes' SDCs, does not propagate the clocks itself.
 set_propagated_clock [all_clocks]
 foreach clock [all_clocks] {
   if {![get_property $clock is_propagated]} {
