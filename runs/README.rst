@@ -37,7 +37,7 @@ reasm-route-06   gse_reasm   414970b  routed, ECO, GDS    -0.0786   -0.0786   +0
 engine-route-05  gse_engine  414970b  global route        -1.171    -4.246    -0.003     0         not routed  not read
 engine-route-06  gse_engine  d045fec  global route        -0.647    -5.294    +0.015     0         not routed  not read
 engine-route-07  gse_engine  5d5ff2e  routed, ECO, GDS    +0.060    0.000     -0.061     0         0           1,291,884
-engine-route-08  gse_engine  b189f02  routed, ECO, GDS    -0.041    -0.041    -0.055     0         not run     not read
+engine-route-08  gse_engine  b189f02  routed, ECO, GDS    -0.041    -0.041    -0.055     0         0           1,578,500
 engine-route-09  gse_engine  10265a1  routed, ECO, GDS    +0.094    0.000     -0.032     0         not run     not read
 reasm-route-07   gse_reasm   1ff22ed  routed, ECO 2, GDS  -0.183    -0.391    +0.064     0         0           1,042,975
 engine-route-10  gse_engine  1ff22ed  routed, ECO 2, GDS  -0.275    -6.637    +0.070     0         not run     not read
@@ -60,7 +60,7 @@ reasm-route-12   gse_reasm   8b963f3  routed, ECO 3, GDS  +0.0871   0.000     +0
 engine-route-22  gse_engine  8b963f3  routed, ECO 4, GDS  not run   not run   not run    0         not run     not read
 reasm-route-13   gse_reasm   d799f6a  routed, ECO 3, GDS  +0.3302   0.000     +0.0733    0         0           1,203,200
 engine-route-23  gse_engine  712dd0d  ECO 2 (stopped)     -0.81     not read  +0.01      0         not run     not read
-engine-route-24  gse_engine  0b475a0  routed, ECO 4, GDS  -1.482    -7.436    -0.229     0         not run     not read
+engine-route-24  gse_engine  0b475a0  routed, ECO 4, GDS  -1.482    -7.436    -0.229     0         0           1,578,500
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after

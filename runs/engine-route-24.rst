@@ -99,12 +99,19 @@ flat one:
          u_store.u_pktbuf.read_pointer_q[3]$_DFFE_PN0P_/Q to u_reencap.word_q[330]$_DFF_PN0_/D;
          2 of 25665 endpoints miss, by 0.09576 ns in all
 
-24 checks had passed when this record was written (lock, design, size, structure, antenna,
-placement, grid, lvs, equiv, crossings, coverage, bench 21 of 21, electrical, parasitics,
-corners, routing, power, macros, exceptions, clocks, sdc, constrained, ir, gatesim); ``rtl``,
-``drc`` and ``mutants`` had not finished. IR drop: 0.13% on VDD (1.62 mV) and 0.10% on VSS
-(1.22 mV). The run's figures were not written to ``runs/signoff.csv``, whose top rows remain
-engine-route-21's.
+The run ends in SIGNOFF FAIL after 112 minutes: 28 checks pass (lock, design, size, structure,
+antenna, placement, grid, lvs, equiv, crossings, coverage, bench 21 of 21, electrical, parasitics,
+corners, routing, power 265.19 mW, macros, exceptions, clocks, sdc, constrained, ir, gatesim, drc,
+rtl, mutants, goals), and two fail, ``slack`` above and ``levels``::
+
+  fail gse_reasm: build/signoff/gse_reasm/report.json says PASS, but changed since:
+  rtl/gse_reasm.sv, rtl/gse_engine.sv
+
+The partition's passing run was made at d799f6a, before 598c2f6 changed comments in those two
+files. IR drop: 0.13% on VDD (1.62 mV) and 0.10% on VSS (1.22 mV). Figures: setup -0.090055 ns,
+hold +0.058788 ns, 55,114 synthesized cells, 1,578,500 um2 of standard cells, 6.97 m of wire.
+The run wrote its figures into the tree's copy of ``runs/signoff.csv``; they were not committed,
+and the committed top rows remain engine-route-21's.
 
 Own checks: idle-power-09, 8.7% of the workload's power (24.84 of 286.63 mW, standard cells,
 typical corner, final netlists with parasitics); xcheck-11, no unknown control output (1,200

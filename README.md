@@ -38,31 +38,34 @@ netlists synthesize equal to those laid out.
   `--record` (d799f6a) ends in **SIGNOFF PASS**, 28 checks: setup +0.3302 ns and hold +0.0733 ns
   in every mode and corner, power 43.54 mW, IR drop 0.035% (VDD) and 0.034% (VSS), DRC, LVS,
   antenna, crossings, equivalence, the bench on the final netlist (16 of 16), gate-level
-  simulation, coverage and mutants. Its timing views of that build were written with ideal
-  clocks and are written again from cb33a8d (below); its layout does not change.
+  simulation, coverage and mutants. That run is of d799f6a's RTL; the head's differs in comments
+  only (598c2f6), and the partition's whole run at the head is still to be made. Its timing views
+  of that build were written with ideal clocks and are written again from cb33a8d (below); its
+  layout does not change.
 - **Top** (engine-route-24, `runs/engine-route-24.rst`): the same build's top reached GDS and
   views through four ECO rounds, the last with a useful-skew step (0b475a0). The flow's final
   report read func_w setup -0.090 ns and hold +0.059 ns. The own flat checks fail: func_w setup
   -1.482 ns at the slow corner (from `u_reasm1`'s `egr_req_length[4]` into
   `u_store.u_xbar.req_pages`, behind three hold delay cells), shift hold -0.229 ns, and core skew
-  1.091 ns against 0.6 ns. Its whole `signoff run` with `--record` (0b475a0, same tree) times the
-  partitions by those views as given, so its `slack` check read the flow's figure, func_w setup
-  -0.0901 ns at the slow corner (2 of 25,665 endpoints), and failed; 24 other checks had passed
-  (lock, and among them clocks, electrical, power, IR drop, LVS, equivalence, crossings, the bench
-  21 of 21 and gate-level simulation), and `rtl`, `drc` and `mutants` had not finished, when this
-  was written. The cause: the partition's timing views were written from
-  `constraints/gse_reasm/views.sdc`, which does not propagate the clocks, so every arc left out
-  the partition's own clock insertion (clock-to-output 0.64 ns at the slow corner where the routed
-  partition takes 2.89 ns), and the top's tree, balance and repairs were made against them.
-  `flow/scripts/views.tcl` now propagates the clocks and stops if any is ideal (cb33a8d); the top
-  is to be built again from its tree stage on the new views.
+  1.091 ns against 0.6 ns. Its whole `signoff run` (0b475a0, same tree) times the partitions by
+  those views as given, so its `slack` check read the flow's figure, func_w setup -0.0901 ns at
+  the slow corner (2 of 25,665 endpoints): SIGNOFF FAIL, 28 checks passed (among them DRC, LVS,
+  antenna, clocks, electrical, power 265.19 mW, IR drop, equivalence, crossings, the bench 21 of
+  21, gate-level simulation, the RTL comparison and mutants) and two failed, `slack` and `levels`;
+  `levels` found the partition's passing run older than 598c2f6's comment change to
+  `rtl/gse_reasm.sv` and `rtl/gse_engine.sv`. The cause of the flat misses: the partition's timing
+  views were written from `constraints/gse_reasm/views.sdc`, which does not propagate the clocks,
+  so every arc left out the partition's own clock insertion (clock-to-output 0.64 ns at the slow
+  corner where the routed partition takes 2.89 ns), and the top's tree, balance and repairs were
+  made against them. `flow/scripts/views.tcl` now propagates the clocks and stops if any is ideal
+  (cb33a8d); the top is to be built again from its tree stage on the new views.
 - **Own checks** on engine-route-24 with reasm-route-13 (flat-16, idle-power-09, xcheck-11,
   scan-sim-11): targets pass (utilization at the floorplan 52.2% in the partition and 52.4% in the
   top's own area, 69.1% and 75.5% final; channels 24.96 um); flat timing and the flat clock tree
   fail as above (insertion 4.960 ns slow, within 5.1 ns); idle power is 8.7% of the workload's
   (24.84 of 286.63 mW); the four-state check passes (1,200 samples over 5 us after reset); the
   scan shift simulation of the partition alone passes (4 chains, 3,002 shift cycles), and that of
-  all 20 chains had not finished.
+  all 20 chains had not finished when this was written.
 - **CI** on af82fa1 (`.ci/run` on a clean clone, empty HOME, 41 minutes): passes; the bench 16 of
   16 (partition) and 21 of 21 (top), coverage and mutants at both levels, the partition's flow
   through global placement and the early checks.
