@@ -57,3 +57,24 @@ the table above, and wrote the partition's rows of ``runs/signoff.csv`` (15 figu
   figures: synth_cells=51480 die_area_um2=2.5119e+06 core_area_um2=2.4436e+06
   cell_area_um2=1.2032e+06 wire_length_um=3.9633e+06 power_mw=43.535 setup_slack_ns=0.33024
   hold_slack_ns=0.073294 timed_endpoints=91874 exceptions=27 excepted_endpoints=21102
+
+At the head
+-----------
+
+The whole run was made again at 1ff878f, whose RTL differs from d799f6a's in comments only
+(598c2f6), in a clone of the same build (cb33a8d, continued by ``git pull``). The netlist
+synthesized equal to the one laid out, so no layout stage ran again; the partition's timing views
+were written again by cb33a8d's ``flow/scripts/views.tcl`` (clocks propagated, one corner a
+session). ``signoff run signoff/gse_reasm.toml -D tree=build -j 5 --out build/signoff/gse_reasm
+--record``, 88 minutes beside the top's ECO rounds at 10 threads::
+
+  SIGNOFF PASS gse_reasm: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+  figures: bench_throughput_w_mbps=12367 bench_throughput_n_mbps=6396.2 synth_cells=51480
+  die_area_um2=2.5119e+06 core_area_um2=2.4436e+06 cell_area_um2=1.2032e+06
+  wire_length_um=3.9633e+06 power_mw=43.535 period_ns=8.333 setup_slack_ns=0.33024
+  hold_slack_ns=0.073294 timed_endpoints=91874 exceptions=27 excepted_endpoints=21102
+
+Every figure equals that of the run at d799f6a, so ``runs/signoff.csv`` is unchanged. The
+mutants check lists eight survivors (``tb/pending``, mutant_survivors). The views that this run's
+layout gives, read at the slow corner: ``core_clk`` to ``egr_req_length[4]`` 2.887 to 4.206 ns
+over the table's load and slew, typical 1.870 to 2.712 ns, fast 1.290 to 1.828 ns.
