@@ -122,6 +122,10 @@ export ECO4_HOLD_MARGIN ?= 0.05
 # The same round delays the clock of each register that captures a failing setup path by up to
 # USEFUL_SKEW_STEPS buffers (useful_skew.tcl); 0 leaves the clocks as they are.
 export USEFUL_SKEW_STEPS ?= 0
+# LAUNCH_SKEW_DELAY (ns) > 0: the same round gives each register that launches a failing setup
+# path its clock from an earlier net of its own branch, through one new buffer whose delay at the
+# slow corner this estimates (useful_skew.tcl); 0 leaves the launch clocks as they are.
+export LAUNCH_SKEW_DELAY ?= 0
 export SRAM_HOLD_MARGIN ?= 0.10
 # The same round moves each register clock pin whose slew exceeds CLOCK_PIN_SLEW (ns, slow
 # corner) to the nearest tree buffer that its net drives, within CLOCK_PIN_DISTANCE (um)
@@ -180,7 +184,7 @@ $(BUILD)/12_eco3.odb: $(BUILD)/11_eco2.odb $(BUILD)/eco3.stamp
 	@test -f $@
 
 $(BUILD)/eco4.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/eco_route.tcl constraints/$(LEVEL)/shift.sdc $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/clock_pin_slew.tcl $(SCRIPTS)/useful_skew.tcl $(SDC_FILE),REPAIR_DONT_USE ECO4_INPUT ECO2_SETUP_MARGIN ECO4_HOLD_MARGIN SRAM_HOLD_MARGIN CLOCK_PIN_SLEW CLOCK_PIN_DISTANCE USEFUL_SKEW_STEPS SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN)
+	$(call stamp,$(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/eco_route.tcl constraints/$(LEVEL)/shift.sdc $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/clock_pin_slew.tcl $(SCRIPTS)/useful_skew.tcl $(SDC_FILE),REPAIR_DONT_USE ECO4_INPUT ECO2_SETUP_MARGIN ECO4_HOLD_MARGIN SRAM_HOLD_MARGIN CLOCK_PIN_SLEW CLOCK_PIN_DISTANCE USEFUL_SKEW_STEPS LAUNCH_SKEW_DELAY SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN)
 
 $(BUILD)/13_eco4.odb: $(BUILD)/$(ECO4_INPUT) $(BUILD)/eco4.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports

@@ -146,6 +146,15 @@ export ECO_HOLD_ROUND = 1
 # clock pins, each pin kept within about a buffer of the latest register arrival, left -0.037 ns
 # before the hold repair.
 export USEFUL_SKEW_STEPS = 3
+# The same round can give each register that launches a path still failing its clock from an
+# earlier net of its own branch (LAUNCH_SKEW_DELAY > 0, flow/scripts/useful_skew.tcl). It is off:
+# on engine-route-26 it moved u_reencap.cut_state_q[1] and [0] 0.34 ns earlier and the round's
+# setup read +0.06 ns on estimates, but the shift session's hold repair that follows then found 20
+# endpoints (6 without the step) and put a sg13g2_dlygate4sd3_1 on each of the inputs mod_tready,
+# scan_in[17] and rtr_route_data[9]; the one on mod_tready (0.84 ns) lies on the functional paths
+# from that input, which that session does not time, and the routed func_w setup read -0.916 ns
+# (mod_tready to u_reencap.mod_tdest[2]).
+export LAUNCH_SKEW_DELAY = 0
 
 # GLOBAL ROUTE
 # The partition's adjustments left 1,179 gcells of overflow at the top, 817 of them on Metal5 and

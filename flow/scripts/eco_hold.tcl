@@ -62,6 +62,17 @@ if {$::env(USEFUL_SKEW_STEPS) > 0} {
     report_worst_slack -max
   }
 }
+if {$::env(LAUNCH_SKEW_DELAY) > 0} {
+  source flow/scripts/useful_skew.tcl
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    if {![advance_launch_clocks $::env(ECO2_SETUP_MARGIN) $::env(LAUNCH_SKEW_DELAY) sg13g2_buf_16 eco4_launch]} break
+    estimate_parasitics -placement
+    read_corner_spef $spef
+    report_worst_slack -max
+    report_checks -path_delay max -digits 3 -group_path_count 12 -endpoint_path_count 1 -format end \
+      -path_group core_fast
+  }
+}
 
 # SRAM CLOCK PINS
 # A clock uncertainty on a pin takes the place of its clock's for the paths that it captures. The

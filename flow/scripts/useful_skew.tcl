@@ -96,3 +96,126 @@ proc delay_capture_clocks {slack_limit hold_limit max_steps master prefix} {
   puts "Useful skew: $added buffers ahead of capture clock pins"
   return $added
 }
+
+# EARLIER LAUNCH CLOCKS ON FAILING SETUP PATHS
+# On the top of engine-route-25 the capture step above left _83466_ (u_reencap.cut_header[7]) at
+# -0.250 ns, its clock already within a buffer of the latest register arrival, while the register
+# that launches the path, u_reencap.cut_state_q[1], took its clock through five padding buffers of
+# the tree stage's balance (clock_pad_874 to 878) and two tree buffers behind them, and saw the
+# clock at 4.836 ns at the slow corner with the late derate.
+# Here each register that launches a path with less setup slack than slack_limit (ns) takes its
+# clock from a new buffer of the given master beside an earlier net of its own tree branch, up
+# the chain of buffers that feeds its clock pin and never past a clock gate, so that the
+# launch comes earlier by at least the path's shortfall. The tap is the latest net that gives
+# that, and never one that
+#   - brings its clock within about a buffer's delay of the earliest register arrival of its clock
+#     at any corner, so that the registers' span of arrivals (the core skew limit) does not grow,
+#   - leaves the paths that the register captures with less than slack_limit of setup slack.
+# The new arrival is estimated from the tap's own arrival and buffer_delay (ns, at the slow
+# corner), and read again once the buffers stand. The hold repair that follows restores the hold
+# margin of the paths that the register launches; the shift session's own hold repair does not
+# time the functional paths (engine-route-26). Once the buffers stand and their wires are
+# estimated, a path may still fail from another launching register, or from the same one by less
+# than estimated: a later pass takes those, and moves a buffer that it placed before further up
+# its branch. Returns the number of clock pins moved.
+proc advance_launch_clocks {slack_limit buffer_delay master prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set earliest [dict create]
+  dict for {clk pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        if {![dict exists $earliest $clk $corner] || $time < [dict get $earliest $clk $corner]} {
+          dict set earliest $clk $corner $time
+        }
+      }
+    }
+  }
+  # Each launching register with the largest shortfall among the paths that it launches.
+  set wanted [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                      -slack_max $slack_limit] {
+    set start [get_property $path_end startpoint]
+    if {[catch {get_cells -of_objects $start} inst] || $inst eq ""} continue
+    if {[string match RM_IHPSG13_* [get_property $inst ref_name]] || [get_property $inst ref_name] eq "gse_reasm"} continue
+    set name [get_full_name $inst]
+    set clock [get_full_name [get_property $path_end startpoint_clock]]
+    set need [expr {($slack_limit - [get_property $path_end slack]) * 1e-9}]
+    if {![dict exists $wanted $name] || $need > [lindex [dict get $wanted $name] 1]} {
+      dict set wanted $name [list $clock $need]
+    }
+  }
+  set added 0
+  set index 0
+  dict for {name entry} $wanted {
+    lassign $entry clock need
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {$clock_pin eq ""} continue
+    if {![dict exists $earliest $clock]} {
+      puts "Launch skew: $name skipped, no register arrival of $clock"
+      continue
+    }
+    set now [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] $clock]
+    set captured [get_property [get_pins -quiet $name/D] slack_max]
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    # The chain of buffers above the clock pin, nearest first, up to the first cell that is not a
+    # buffer (a clock gate, a mux or the root's gate).
+    set chosen ""
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set driver_inst [$driver getInst]
+      if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} break
+      set net [[$driver_inst findITerm A] getNet]
+      if {$net eq "NULL"} break
+      set tap_driver [$net getFirstOutput]
+      if {$tap_driver eq "NULL"} break
+      set tap_pin [get_pins -quiet [string map {\\ ""} "[[$tap_driver getInst] getName]/[[$tap_driver getMTerm] getName]"]]
+      if {$tap_pin eq ""} break
+      set tap [dict get [::clock_arrival::at_vertex [lindex [$tap_pin vertices] 0] rise] $clock]
+      set gain [expr {[dict get $now slow] - [dict get $tap slow] - $buffer_delay * 1e-9}]
+      set room 1
+      dict for {corner time} $tap {
+        set scale [expr {$time / [dict get $tap slow]}]
+        if {$time + $buffer_delay * 1e-9 * $scale - [dict get $earliest $clock $corner] < 0.12e-9 * $scale} {
+          set room 0
+        }
+      }
+      if {!$room} break
+      if {$captured ne "INF" && ($captured - $gain * 1e9) < $slack_limit} break
+      set chosen [list $net $tap_driver $gain]
+      if {$gain >= $need} break
+    }
+    if {$chosen eq ""} {
+      puts "Launch skew: $name keeps its clock: no earlier net of its branch within the limits"
+      continue
+    }
+    lassign $chosen tap_net tap_driver gain
+    if {$gain <= 0} continue
+    lassign [[$tap_driver getInst] getLocation] x y
+    # A register that took a buffer in an earlier pass moves that buffer's input up the branch.
+    set own [[[$iterm getNet] getFirstOutput] getInst]
+    if {[string match ${prefix}_* [$own getName]] && [llength [[$iterm getNet] getITerms]] == 2} {
+      set buffer $own
+      [$buffer findITerm A] disconnect
+    } else {
+      while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
+      set out [odb::dbNet_create $block ${prefix}_net_$index]
+      $out setSigType CLOCK
+      [$buffer findITerm X] connect $out
+      $iterm disconnect
+      $iterm connect $out
+      incr index
+    }
+    [$buffer findITerm A] connect $tap_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "Launch skew: %s takes its clock from %s through %s, %.3f ns earlier by estimate (wanted %.3f ns)" \
+      $name [$tap_net getName] [$buffer getName] [expr {$gain * 1e9}] [expr {$need * 1e9}]]
+    incr added
+  }
+  puts "Launch skew: $added buffers ahead of launch clock pins"
+  return $added
+}
