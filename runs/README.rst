@@ -61,6 +61,8 @@ engine-route-22  gse_engine  8b963f3  routed, ECO 4, GDS  not run   not run   no
 reasm-route-13   gse_reasm   d799f6a  routed, ECO 3, GDS  +0.3302   0.000     +0.0733    0         0           1,203,200
 engine-route-23  gse_engine  712dd0d  ECO 2 (stopped)     -0.81     not read  +0.01      0         not run     not read
 engine-route-24  gse_engine  0b475a0  routed, ECO 4, GDS  -1.482    -7.436    -0.229     0         0           1,578,500
+engine-route-25  gse_engine  89701ed  routed, ECO 4, GDS  -0.2499   -0.3396   -0.252     0         0           1,559,898
+engine-route-26  gse_engine  89701ed  routed, ECO 4, GDS  -0.916    -29.21    +0.045     0         not run     not read
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -187,6 +189,12 @@ rounds 2 and 3 at d799f6a, round 4 with the useful-skew step at 0b475a0); its fi
 own checks' (flat-16: func_w setup at the slow corner, shift hold), since its tree and repairs were
 made against partition views with ideal clocks, which the flow's own figures cannot show
 (``engine-route-24.rst``).
+engine-route-25 is the top of a fresh clone's build of cb33a8d, whose partition views carry the
+partition's clock insertion, from the tree stage to GDS (rounds at 1ff878f and 89701ed). Its
+setup figures are sign-off's, equal to the flow's and the flat ones; its hold is the flat shift
+figure inside the partitions, which sign-off, timing the partitions by their views, reads as
++0.042 ns (``engine-route-25.rst``). engine-route-26 is its round 4 again with earlier launch
+clocks, whose routed setup fell to -0.916 ns (the flow's figures; ``engine-route-26.rst``).
 ``handoff-01.rst`` records the views of every mode and the flat hand-off constraints, tried on the
 partition's synthesized netlist, and their load check failing on a bad input.
 ``notch-01.rst`` records the finish stage's notch patches, found on each routed layout
@@ -287,6 +295,13 @@ flat-16        both        0b475a0  final (engine-route-24)          targets pas
                                                                      setup -1.482 ns slow, shift hold
                                                                      -0.229 ns slow), clock tree fails (skew
                                                                      1.091 ns slow), insertion 4.960 ns slow
+xcheck-12      both        89701ed  final (engine-route-25)          no unknown control output after reset
+idle-power-10  both        89701ed  final with parasitics            idle 24.89 mW, 8.7% of workload (286.01 mW)
+                                    (engine-route-25)
+flat-17        both        89701ed  final (engine-route-25)          targets pass; flat timing fails (func_w
+                                                                     setup -0.250 ns slow, shift hold
+                                                                     -0.252 ns slow), clock tree fails (skew
+                                                                     1.017 ns slow), insertion 4.916 ns slow
 =============  ==========  =======  ===============================  ==========================================
 
 The records of xcheck-01, scan-sim-01 and idle-power-01 each show their check failing on a bad

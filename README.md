@@ -10,17 +10,18 @@ each) stand in a row along the north edge, and the top level (`gse_engine`) with
 buffer, router interface, beam queues, re-encapsulator and APB registers fills the band beneath.
 The design holds 20 SRAMs of the kit.
 
-![Routed top level](runs/engine-route-24_final.png)
+![Routed top level](runs/engine-route-25_final.png)
 
-The picture is the routed top level of run engine-route-24: the four partitions' abstracts along
+The picture is the routed top level of run engine-route-25: the four partitions' abstracts along
 the north edge, the top's logic in the band beneath and the packet-buffer banks on the south
 edge. The routed partition of reasm-route-13 is in `runs/reasm-route-13_final.png`.
 
 ## Status
 
 **The head's design is not signed off.** The partition of the repaired RTL is (reasm-route-13,
-SIGNOFF PASS); the top of the same build is not (engine-route-24), and must be built again from
-its clock tree on. `tb/pending` lists every open item.
+SIGNOFF PASS at the head's RTL); the top of the same build is not (engine-route-25: SIGNOFF FAIL
+on setup slack alone, and the own flat checks fail shift hold inside the partitions and core
+skew). `tb/pending` lists every open item.
 
 The RTL holds the four repairs of `runs/repairs-01.rst`, each with its case in the bench: a route
 decision taken one cycle before its descriptor's beat 0 is no longer applied to it, mode N carries
@@ -35,38 +36,34 @@ netlists synthesize equal to those laid out.
 - **Partition** (reasm-route-13, `runs/reasm-route-13.rst`): 51,480 synthesized cells on an
   outline derived from the repaired netlists (partition 1263.36 x 1988.28 um, 52.2% at the
   floorplan), three ECO rounds, GDS and flat hand-off SDCs. Its whole `signoff run` with
-  `--record` (d799f6a) ends in **SIGNOFF PASS**, 28 checks: setup +0.3302 ns and hold +0.0733 ns
-  in every mode and corner, power 43.54 mW, IR drop 0.035% (VDD) and 0.034% (VSS), DRC, LVS,
-  antenna, crossings, equivalence, the bench on the final netlist (16 of 16), gate-level
-  simulation, coverage and mutants. That run is of d799f6a's RTL; the head's differs in comments
-  only (598c2f6), and the partition's whole run at the head is still to be made. Its timing views
-  of that build were written with ideal clocks and are written again from cb33a8d (below); its
-  layout does not change.
-- **Top** (engine-route-24, `runs/engine-route-24.rst`): the same build's top reached GDS and
-  views through four ECO rounds, the last with a useful-skew step (0b475a0). The flow's final
-  report read func_w setup -0.090 ns and hold +0.059 ns. The own flat checks fail: func_w setup
-  -1.482 ns at the slow corner (from `u_reasm1`'s `egr_req_length[4]` into
-  `u_store.u_xbar.req_pages`, behind three hold delay cells), shift hold -0.229 ns, and core skew
-  1.091 ns against 0.6 ns. Its whole `signoff run` (0b475a0, same tree) times the partitions by
-  those views as given, so its `slack` check read the flow's figure, func_w setup -0.0901 ns at
-  the slow corner (2 of 25,665 endpoints): SIGNOFF FAIL, 28 checks passed (among them DRC, LVS,
-  antenna, clocks, electrical, power 265.19 mW, IR drop, equivalence, crossings, the bench 21 of
-  21, gate-level simulation, the RTL comparison and mutants) and two failed, `slack` and `levels`;
-  `levels` found the partition's passing run older than 598c2f6's comment change to
-  `rtl/gse_reasm.sv` and `rtl/gse_engine.sv`. The cause of the flat misses: the partition's timing
-  views were written from `constraints/gse_reasm/views.sdc`, which does not propagate the clocks,
-  so every arc left out the partition's own clock insertion (clock-to-output 0.64 ns at the slow
-  corner where the routed partition takes 2.89 ns), and the top's tree, balance and repairs were
-  made against them. `flow/scripts/views.tcl` now propagates the clocks and stops if any is ideal
-  (cb33a8d); the top is to be built again from its tree stage on the new views.
-- **Own checks** on engine-route-24 with reasm-route-13 (flat-16, idle-power-09, xcheck-11,
-  scan-sim-11): targets pass (utilization at the floorplan 52.2% in the partition and 52.4% in the
-  top's own area, 69.1% and 75.5% final; channels 24.96 um); flat timing and the flat clock tree
-  fail as above (insertion 4.960 ns slow, within 5.1 ns); idle power is 8.7% of the workload's
-  (24.84 of 286.63 mW); the four-state check passes (1,200 samples over 5 us after reset); the
-  scan shift simulation of the partition alone passes (4 chains, 3,002 shift cycles), and that of
-  all 20 chains had not finished when this was written.
-- **CI** on af82fa1 (`.ci/run` on a clean clone, empty HOME, 41 minutes): passes; the bench 16 of
+  `--record` ends in **SIGNOFF PASS**, 28 checks, at d799f6a and again at 1ff878f, whose RTL
+  differs in comments only: setup +0.3302 ns and hold +0.0733 ns in every mode and corner, power
+  43.54 mW, IR drop 0.035% (VDD) and 0.034% (VSS), DRC, LVS, antenna, crossings, equivalence, the
+  bench on the final netlist (16 of 16), gate-level simulation, coverage and mutants. Its timing
+  views are written with the clocks propagated (cb33a8d), so that each arc carries the
+  partition's own clock insertion (`core_clk` to `egr_req_length[4]` 2.89 ns at the slow corner).
+- **Top** (engine-route-25, `runs/engine-route-25.rst`): the same build's top, from its tree
+  stage on those views, through four ECO rounds to GDS and views. Its whole `signoff run` with
+  `--record` at 89701ed ends in **SIGNOFF FAIL**: 29 checks pass (among them DRC, LVS, antenna,
+  clocks, electrical, power 264.57 mW, IR drop 0.135% on VDD and 0.102% on VSS, equivalence,
+  crossings, the bench 21 of 21, gate-level simulation, the RTL comparison, mutants and levels),
+  and `slack` fails: func_w setup -0.2499 ns at the slow corner (4 of 25,664 endpoints, 0.340 ns
+  in all), from `u_reencap.cut_state_q[1]` to `_83466_` (`u_reencap.cut_header[7]`), a path
+  across the re-encapsulator whose capture clock the last round had already delayed as far as the
+  latest register arrival allows. Hold in sign-off is +0.042 ns. The flow's, sign-off's and the
+  flat setup figures now agree. A trial that moved the launch clocks of that path earlier
+  (engine-route-26) routed at -0.916 ns, since the shift session's hold repair then delayed a
+  shared input.
+- **Own checks** on engine-route-25 with reasm-route-13 (flat-17, idle-power-10, xcheck-12):
+  targets pass (utilization at the floorplan 52.2% in the partition and 52.4% in the top's own
+  area; channels 24.96 um); flat timing fails func_w setup as above and shift hold, -0.252 ns at
+  the slow corner inside `u_reasm1` (carrier side to core side), because on the routed layout
+  each partition's `core_clk` pin sees scan_clk 0.12 to 0.51 ns after its `scan_clk` pin at the
+  slow corner, while the partition's constraints take both at one time; the flat clock tree fails
+  core skew, 1.017 ns slow against 0.6 ns (insertion 4.916 ns, within 5.1 ns); idle power is 8.7%
+  of the workload's (24.89 of 286.01 mW); the four-state check passes. The scan shift simulation
+  was not run on this layout.
+- **CI** on 1ff878f (`.ci/run` on a clean clone, empty HOME, 42 minutes): passes; the bench 16 of
   16 (partition) and 21 of 21 (top), coverage and mutants at both levels, the partition's flow
   through global placement and the early checks.
 
@@ -90,7 +87,8 @@ Their records and every other run are in `runs/README.rst`.
   (`flow/scripts/clock_pin_slew.tcl`), delays the clock of each register that captures a failing
   setup path by up to three buffers, within the latest register arrival of its clock
   (`flow/scripts/useful_skew.tcl`), and repairs hold alone, with 0.10 ns at the SRAM inputs
-  (`flow/scripts/eco_hold.tcl`). The finish stage measures the routed layout as the kit's space
+  (`flow/scripts/eco_hold.tcl`). A further step of that round, which takes the launch clock of each
+  register on a failing path from an earlier net of its branch, is off at the top (engine-route-26). The finish stage measures the routed layout as the kit's space
   or notch rule does and fills each place that the router left within one net with a rectangle
   of the net's own metal (`flow/scripts/notch_patches.tcl`, `flow/scripts/notch_patches.py`),
   and the GDS is written without dates. In the first round the top's clock tree is balanced once
@@ -110,20 +108,20 @@ Their records and every other run are in `runs/README.rst`.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Carried throughput, mode W | 12,000 Mb/s | 12,367 Mb/s, every PDU delivered | bench `workload_w`, CI on af82fa1 |
-| Carried throughput, mode N | 6,000 Mb/s | 6,396 Mb/s, every PDU delivered; 7,274-byte frames of 80-byte PDUs on all four partitions at once carried whole | bench `workload_n`, CI on af82fa1 |
-| Switch W to N to W mid-stream | no packet lost or corrupted | passes | bench `switch`, CI on af82fa1 |
-| Header to context decision | 6 core cycles | 5 cycles, RTL assertion on every lookup | bench, CI on af82fa1 |
-| CRC-32 update of a 64-bit word | 1 cycle | one-cycle unit, RTL assertion against a byte-serial reference | bench, CI on af82fa1 |
-| Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.3% | reasm-route-13's sign-off run (partition); CI on af82fa1 (top) |
-| Setup, slow corner with OCV, all modes | 0 ns | partition met, +0.3302 ns (reasm-route-13); top **missed**, -1.482 ns flat in func_w (engine-route-24, flat-16; sign-off, timing the partitions by views with ideal clocks, read -0.0901 ns) | reasm-route-13's sign-off run; flat-16 |
-| Hold, all corners and modes | 0 ns | partition met, +0.0733 ns (reasm-route-13); top **missed**, -0.229 ns flat in shift at the slow corner (engine-route-24, flat-16) | reasm-route-13's sign-off run; flat-16 |
-| Static IR drop per rail | 1.5% a level | partition 0.035% (VDD), 0.034% (VSS) (reasm-route-13); top 0.13% (VDD), 0.10% (VSS) (engine-route-24) | reasm-route-13's and engine-route-24's sign-off runs |
-| Idle standard-cell power | at most 15% of workload | 8.7% on the final netlists with parasitics (24.84 of 286.63 mW) on engine-route-24; 7.9% on engine-route-21 | idle-power-09 |
-| Core skew | 0.6 ns | **missed**: 1.091 ns slow, 0.731 ns typical, 0.515 ns fast in func_w and func_n, flat over both levels (engine-route-24) | flat-16 |
-| Insertion delay from the core clock port | 5.1 ns | 4.960 ns slow, 3.187 ns typical, 2.175 ns fast in func_w (engine-route-24) | flat-16 |
-| Utilization at floorplan | 52% at each level | partition 52.2%, top's own area 52.4% (69.1% and 75.5% final) | targets check on engine-route-24 (flat-16) |
-| Channels between partitions | under 30 um | 24.96 um | targets check on engine-route-24 (flat-16) |
+| Carried throughput, mode W | 12,000 Mb/s | 12,367 Mb/s, every PDU delivered | bench `workload_w`, CI on 1ff878f |
+| Carried throughput, mode N | 6,000 Mb/s | 6,396 Mb/s, every PDU delivered; 7,274-byte frames of 80-byte PDUs on all four partitions at once carried whole | bench `workload_n`, CI on 1ff878f |
+| Switch W to N to W mid-stream | no packet lost or corrupted | passes | bench `switch`, CI on 1ff878f |
+| Header to context decision | 6 core cycles | 5 cycles, RTL assertion on every lookup | bench, CI on 1ff878f |
+| CRC-32 update of a 64-bit word | 1 cycle | one-cycle unit, RTL assertion against a byte-serial reference | bench, CI on 1ff878f |
+| Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.3% | reasm-route-13's sign-off run (partition); CI on 1ff878f (top) |
+| Setup, slow corner with OCV, all modes | 0 ns | partition met, +0.3302 ns (reasm-route-13); top **missed**, -0.2499 ns in func_w (engine-route-25; flow, sign-off and flat timing agree) | reasm-route-13's and engine-route-25's sign-off runs; flat-17 |
+| Hold, all corners and modes | 0 ns | partition met, +0.0733 ns (reasm-route-13); top **missed**, -0.252 ns flat in shift at the slow corner inside `u_reasm1` (engine-route-25; sign-off, timing the partitions by their views, reads +0.042 ns) | reasm-route-13's sign-off run; flat-17 |
+| Static IR drop per rail | 1.5% a level | partition 0.035% (VDD), 0.034% (VSS) (reasm-route-13); top 0.135% (VDD), 0.102% (VSS) (engine-route-25) | reasm-route-13's and engine-route-25's sign-off runs |
+| Idle standard-cell power | at most 15% of workload | 8.7% on the final netlists with parasitics (24.89 of 286.01 mW) on engine-route-25; 7.9% on engine-route-21 | idle-power-10 |
+| Core skew | 0.6 ns | **missed**: 1.017 ns slow, 0.674 ns typical, 0.477 ns fast in func_w, flat over both levels (engine-route-25) | flat-17 |
+| Insertion delay from the core clock port | 5.1 ns | 4.916 ns slow, 3.152 ns typical, 2.153 ns fast in func_w (engine-route-25) | flat-17 |
+| Utilization at floorplan | 52% at each level | partition 52.2%, top's own area 52.4% | targets check on engine-route-25 (flat-17) |
+| Channels between partitions | under 30 um | 24.96 um | targets check on engine-route-25 (flat-17) |
 
 Sizes: the partition synthesizes to 51,480 cells and the top's own logic to 55,122
 (synthesis report)
