@@ -296,6 +296,8 @@ flat-16        both        0b475a0  final (engine-route-24)          targets pas
                                                                      -0.229 ns slow), clock tree fails (skew
                                                                      1.091 ns slow), insertion 4.960 ns slow
 xcheck-12      both        89701ed  final (engine-route-25)          no unknown control output after reset
+scan-sim-12    both        89701ed  final (engine-route-25)          all 20 chains intact, 4,102 shift cycles;
+                                                                     partition alone 4 chains, 3,002 cycles
 idle-power-10  both        89701ed  final with parasitics            idle 24.89 mW, 8.7% of workload (286.01 mW)
                                     (engine-route-25)
 flat-17        both        89701ed  final (engine-route-25)          targets pass; flat timing fails (func_w

@@ -85,3 +85,5 @@ reasm-route-13's partition:
 * Idle power: pass, 8.7% of the workload's (24.89 of 286.01 mW, standard cells, typical corner).
 * Four-state check (xcheck-12, ``make signoff-xcheck``): pass, no unknown control output (1,200
   samples over 5 us after reset).
+* Scan shift simulation (scan-sim-12, ``make signoff-scan``): pass, the partition's 4 chains
+  alone (3,002 shift cycles) and all 20 chains of the top (4,102), 0 bits wrong.

@@ -54,16 +54,17 @@ netlists synthesize equal to those laid out.
   flat setup figures now agree. A trial that moved the launch clocks of that path earlier
   (engine-route-26) routed at -0.916 ns, since the shift session's hold repair then delayed a
   shared input.
-- **Own checks** on engine-route-25 with reasm-route-13 (flat-17, idle-power-10, xcheck-12):
+- **Own checks** on engine-route-25 with reasm-route-13 (flat-17, idle-power-10, xcheck-12,
+  scan-sim-12):
   targets pass (utilization at the floorplan 52.2% in the partition and 52.4% in the top's own
   area; channels 24.96 um); flat timing fails func_w setup as above and shift hold, -0.252 ns at
   the slow corner inside `u_reasm1` (carrier side to core side), because on the routed layout
   each partition's `core_clk` pin sees scan_clk 0.12 to 0.51 ns after its `scan_clk` pin at the
   slow corner, while the partition's constraints take both at one time; the flat clock tree fails
   core skew, 1.017 ns slow against 0.6 ns (insertion 4.916 ns, within 5.1 ns); idle power is 8.7%
-  of the workload's (24.89 of 286.01 mW); the four-state check passes. The scan shift simulation
-  was not run on this layout.
-- **CI** on 1ff878f (`.ci/run` on a clean clone, empty HOME, 42 minutes): passes; the bench 16 of
+  of the workload's (24.89 of 286.01 mW); the four-state check passes; the scan shift simulation
+  passes (all 20 chains intact, 4,102 shift cycles).
+- **CI** on 1ff878f and on 34546fd (`.ci/run` on a clean clone, empty HOME, 42 and 62 minutes): passes; the bench 16 of
   16 (partition) and 21 of 21 (top), coverage and mutants at both levels, the partition's flow
   through global placement and the early checks.
 
