@@ -64,7 +64,7 @@ netlists synthesize equal to those laid out.
   core skew, 1.017 ns slow against 0.6 ns (insertion 4.916 ns, within 5.1 ns); idle power is 8.7%
   of the workload's (24.89 of 286.01 mW); the four-state check passes; the scan shift simulation
   passes (all 20 chains intact, 4,102 shift cycles).
-- **CI** on 1ff878f and on 34546fd (`.ci/run` on a clean clone, empty HOME, 42 and 62 minutes): passes; the bench 16 of
+- **CI** on 1ff878f and on 34546fd (`.ci/run` on a clean clone, empty HOME, 42 and 43 minutes): passes; the bench 16 of
   16 (partition) and 21 of 21 (top), coverage and mutants at both levels, the partition's flow
   through global placement and the early checks.
 
