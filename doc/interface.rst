@@ -672,7 +672,8 @@ Events and counters
    * - 3
      - frame sent (``mod_tlast`` beat taken)
    * - 4
-     - PDU sent (the beat holding its last packet's end taken)
+     - PDU sent (its last packet's end entered the output stage, so it is in one of the next three
+       beats not yet taken)
 
 Each counter counts one per event, and events of several partitions in one cycle are all
 counted. A snapshot holds the counter's value before the cycle in which it is taken, so an event
