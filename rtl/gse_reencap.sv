@@ -107,6 +107,8 @@ module gse_reencap (
   // Packet queue
   packet_t [1:0]     packet_fifo_q;
   logic [1:0]        packet_count_q;
+  logic              packet_read_q;
+  logic              packet_write_q;
   logic              packet_pop;
   packet_t           packet;
   logic              packet_valid;
@@ -503,23 +505,25 @@ module gse_reencap (
   end
 
   // PACKET QUEUE
-  assign packet       = packet_fifo_q[0];
+  // Two entries named by a read and a write pointer. The pop comes late in the cycle, at the
+  // end of the cutter's decision, so it moves only the read pointer and the count, and no
+  // entry is loaded from the other.
+  assign packet       = packet_fifo_q[packet_read_q];
   assign packet_valid = (packet_count_q != 2'd0);
 
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       packet_fifo_q  <= '0;
       packet_count_q <= '0;
+      packet_read_q  <= 1'b0;
+      packet_write_q <= 1'b0;
     end else begin
-      if (packet_pop) begin
-        packet_fifo_q[0] <= packet_fifo_q[1];
-      end
       if (plan_push) begin
-        if (packet_count_q == 2'd0 || (packet_count_q == 2'd1 && packet_pop)) begin
-          packet_fifo_q[0] <= plan_packet;
-        end else begin
-          packet_fifo_q[1] <= plan_packet;
-        end
+        packet_fifo_q[packet_write_q] <= plan_packet;
+        packet_write_q                <= ~packet_write_q;
+      end
+      if (packet_pop) begin
+        packet_read_q <= ~packet_read_q;
       end
       packet_count_q <= packet_count_q + 2'(plan_push) - 2'(packet_pop);
     end
