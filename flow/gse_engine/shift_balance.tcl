@@ -138,12 +138,13 @@ proc build_chain {block masters label source loads x y} {
 # Grows a chain while the side's arrival stays at or below its target at every corner: first with
 # the first master, then with each finer one. The arguments are scripts, since the targets move
 # little but are read again after every change.
-proc balance_side {block masters label loads x y target_script lead_script} {
+# A tail of masters, if given, always ends the chain and drives the loads.
+proc balance_side {block masters label loads x y target_script lead_script {tail {}}} {
   set source [[lindex $loads 0] getNet]
   set chain {}
   foreach master $masters {
     while {[llength $chain] < 24} {
-      build_chain $block [concat $chain [list $master]] $label $source $loads $x $y
+      build_chain $block [concat $chain [list $master] $tail] $label $source $loads $x $y
       estimate_parasitics -placement
       set target [uplevel #0 $target_script]
       set lead [uplevel #0 $lead_script]
@@ -155,11 +156,14 @@ proc balance_side {block masters label loads x y target_script lead_script} {
       lappend chain $master
     }
   }
-  build_chain $block $chain $label $source $loads $x $y
+  build_chain $block [concat $chain $tail] $label $source $loads $x $y
   estimate_parasitics -placement
   set target [uplevel #0 $target_script]
   set lead [uplevel #0 $lead_script]
   set counts [lmap master $masters { format "%d %s" [llength [lsearch -all -exact $chain $master]] [$master getName] }]
+  foreach master $tail {
+    lappend counts "1 [$master getName] at the loads"
+  }
   puts [format "Scan clock balance %-8s %s, %s" $label [join $counts " and "] \
     [join [lmap corner [dict keys $lead] { format "%s %.3f ns to %.3f" $corner \
       [expr {[dict get $lead $corner] * 1e9}] [expr {[dict get $target $corner] * 1e9}] }] ", "]]
@@ -186,13 +190,21 @@ balance_side $block $balance_masters apb $apb_loads [$box xMin] [$box yMin] {
 }
 
 # PARTITION SCAN PINS
+# Each scan_clk pin, whose view gives it 0.355 pF, is driven by a sg13g2_buf_16 of its own beside
+# it, whatever its chain. Where a chain took no cell, the pin hung on the scan clock's tree buffer,
+# and the first ECO round's balance buffers, which it places at the pin net's driver, stood there:
+# 1.3 and 1.2 mm from the pins of u_reasm0 and u_reasm3 on engine-route-24, whose pins read 0.587
+# and 0.508 ns of slew at the slow corner, and u_reasm2's 0.816 ns behind a sg13g2_buf_2. With the
+# driver beside the pin, the net that a later balance at the pin adds is short, and its estimate
+# stands for its route.
+set pin_driver [list [[ord::get_db] findMaster sg13g2_buf_16]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "gse_reasm"} continue
   set name [clean_name $inst]
   set pin [$inst findITerm scan_clk]
   set box [$pin getBBox]
   balance_side $block $balance_masters $name [list $pin] [$box xMin] [expr {[$box yMin] - 20000}] \
-    [list pin_times $name/core_clk] [list pin_times $name/scan_clk]
+    [list pin_times $name/core_clk] [list pin_times $name/scan_clk] $pin_driver
 }
 
 # The chains stand on placed cells; they move at most 200 um to the nearest free sites.
