@@ -116,7 +116,9 @@ export SLOW_DRIVER_ROUNDS ?=
 export SLOW_DRIVER_SLEW ?= 0.8
 # ECO_HOLD_ROUND = 1 ends the ECO with a round of hold alone on the last round's routed database
 # (eco_hold.tcl, 13_eco4.odb): ECO4_HOLD_MARGIN (ns) everywhere and SRAM_HOLD_MARGIN at the
-# SRAMs' inputs.
+# SRAMs' inputs. Where a level has scan_pin_balance.tcl, the round runs it between its two
+# sessions (the top: each partition's scan_clk pin balanced against its core_clk pin on the
+# extraction).
 ECO_HOLD_ROUND ?= 0
 export ECO4_HOLD_MARGIN ?= 0.05
 # The same round delays the clock of each register that captures a failing setup path by up to
@@ -184,12 +186,13 @@ $(BUILD)/12_eco3.odb: $(BUILD)/11_eco2.odb $(BUILD)/eco3.stamp
 	@test -f $@
 
 $(BUILD)/eco4.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/eco_route.tcl constraints/$(LEVEL)/shift.sdc $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/clock_pin_slew.tcl $(SCRIPTS)/useful_skew.tcl $(SDC_FILE),REPAIR_DONT_USE ECO4_INPUT ECO2_SETUP_MARGIN ECO4_HOLD_MARGIN SRAM_HOLD_MARGIN CLOCK_PIN_SLEW CLOCK_PIN_DISTANCE USEFUL_SKEW_STEPS LAUNCH_SKEW_DELAY SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN)
+	$(call stamp,$(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/eco_route.tcl constraints/$(LEVEL)/shift.sdc $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/scan_pin_balance.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/clock_pin_slew.tcl $(SCRIPTS)/useful_skew.tcl $(SDC_FILE),REPAIR_DONT_USE ECO4_INPUT ECO2_SETUP_MARGIN ECO4_HOLD_MARGIN SRAM_HOLD_MARGIN CLOCK_PIN_SLEW CLOCK_PIN_DISTANCE USEFUL_SKEW_STEPS LAUNCH_SKEW_DELAY SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN)
 
 $(BUILD)/13_eco4.odb: $(BUILD)/$(ECO4_INPUT) $(BUILD)/eco4.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	rm -f $@ $(BUILD)/13_eco4_placed.odb
 	$(OPENROAD) $(SCRIPTS)/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/13_eco4.log
+	$(if $(wildcard $(LEVEL_SCRIPTS)/scan_pin_balance.tcl),$(OPENROAD) $(LEVEL_SCRIPTS)/scan_pin_balance.tcl 2>&1 | tee $(BUILD)/logs/13_eco4_scan_pins.log)
 	ECO_ROUND=4 $(OPENROAD) $(SCRIPTS)/eco_route.tcl 2>&1 | tee $(BUILD)/logs/13_eco4_route.log
 	@test -f $@
 
