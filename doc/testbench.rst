@@ -179,7 +179,9 @@ Runs
        exactly behind a packet header (four length errors), and a timeout on every partition
        with a tick of 8 core cycles: an end fragment 19.5 us after its start fragment is matched
        and one that comes 1 us after the latest time of its timeout is an orphan (``TIMEOUT``
-       20 us). Counters compared.
+       20 us). Counters compared. In mode W, with a tick of 3 core cycles and ``TIMEOUT`` 600
+       ticks (15 us), an end fragment 1 us after the latest time of its timeout is an orphan on
+       every partition; a tick of 7 cycles would keep the context until 34.9 us. Counters compared.
 
 Context pipeline cases
 ----------------------

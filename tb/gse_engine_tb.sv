@@ -2383,6 +2383,27 @@ module gse_engine_tb;
     set_timeout(1000, 120, 60);
   endtask
 
+  // The tick divider counts TICK_W core cycles a tick. With TICK_W = 3 and TIMEOUT = 600, a context
+  // idle for 600 ticks (15 us) is freed within a sweep after, so an end fragment that comes 1 us after the
+  // latest time at which the context must be freed is an orphan on every partition, and its PDU is
+  // counted as a timeout. A tick of any other length moves that time by at least 0.6 ticks a tick: one
+  // of 7 cycles would keep the context until 34.9 us.
+  task automatic ctx_timeout_counts_ticks();
+    gse_pdu pdu[4];
+    set_timeout(600, 3, 2);
+    for (int p = 0; p < 4; p++) begin
+      pdu[p] = make_pdu(p, 3, 200, 2'b01);
+      queue_frame(p, one_packet(3, packet_first(pdu[p], 8'hD3, 100), pdu[p]));
+    end
+    wait_feeds();
+    wait_ns(model[0].timeout_high + 1000.0);
+    for (int p = 0; p < 4; p++)
+      queue_frame(p, one_packet(3, packet_last(pdu[p], 8'hD3, 100), pdu[p]));
+    wait_feeds();
+    drain(50000.0, "ctx_timeout_counts_ticks");
+    set_timeout(1000, 120, 60);
+  endtask
+
   // Fragment IDs of distinct entries, in random order.
   function automatic void shuffled_ids(int count, ref bit [7:0] ids[$]);
     bit [7:0] all[$];
@@ -2711,6 +2732,8 @@ module gse_engine_tb;
     ctx_fragment_straddles_timeout();
     foreach (event_name_list[index])
       expect_no_event("ctx cases", event_name_list[index]);
+    check_counters();
+    ctx_timeout_counts_ticks();
     check_counters();
     for (int round = 0; round < 3; round++)
       ctx_late_fragment_races_timeout(round);
