@@ -37,6 +37,9 @@ estimate_parasitics -placement
 read_corner_spef $spef
 
 set block [ord::get_db_block]
+# The round's functional session has taken the fillers out; a database that still holds them
+# leaves the chains no site.
+remove_fillers
 proc find_master {name} {
   set master [[ord::get_db] findMaster $name]
   if {$master eq "NULL"} { error "scan pin balance: no master $name" }
