@@ -112,41 +112,11 @@ tie_clock_mux_flops
 set_propagated_clock [all_clocks]
 source flow/scripts/trim_delay_chains.tcl
 trim_delay_chains slow
-
-# LOGIC HELD IN PLACE
-# The tree's buffers, and at the top its padding, trunks and balance chains (1,298 padding buffers
-# of sg13g2_buf_16 on the top of d18a40c), are placed where their loads or drivers are, and their
-# legalization pushed the placed logic aside: the top's event counters' 24-bit incrementer, in
-# the die's south-east corner, had its cells moved by up to 170 um, the wires between them grew
-# from 0.012 to 0.070 pF, and its path read +0.93 ns after placement and -2.27 ns at global
-# route. Every placed cell that drives no clock net is locked while the tree's cells are
-# legalized, so that those take the free sites and the logic keeps its placement; the timing
-# repair and its legalization below move logic again. Clock gates and the clock muxes' cells
-# (u_clocks), which the level's own steps place, stay free.
-set held_logic {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[string match u_clocks.* [$inst getName]] || [regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} continue
-  set clock 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set clock 1
-    }
-  }
-  if {!$clock} {
-    $inst setPlacementStatus LOCKED
-    lappend held_logic $inst
-  }
-}
-puts "Logic held in place while the tree is legalized: [llength $held_logic] cells"
 if {[file exists flow/$::env(LEVEL)/post_cts.tcl]} {
   source flow/$::env(LEVEL)/post_cts.tcl
 }
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-foreach inst $held_logic {
-  $inst setPlacementStatus PLACED
-}
 estimate_parasitics -placement
 report_clock_latencies "after the tree"
 write_db $::env(BUILD)/7_cts_raw.odb
