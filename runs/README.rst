@@ -63,6 +63,8 @@ engine-route-23  gse_engine  712dd0d  ECO 2 (stopped)     -0.81     not read  +0
 engine-route-24  gse_engine  0b475a0  routed, ECO 4, GDS  -1.482    -7.436    -0.229     0         0           1,578,500
 engine-route-25  gse_engine  89701ed  routed, ECO 4, GDS  -0.2499   -0.3396   -0.252     0         0           1,559,898
 engine-route-26  gse_engine  89701ed  routed, ECO 4, GDS  -0.916    -29.21    +0.045     0         not run     not read
+engine-route-27  gse_engine  956743d  global route        -2.270    -261.6    +0.041     0         not routed  not read
+engine-route-28  gse_engine  0737dff  ECO 1 (trial)       -1.15     -18.09    -0.52      0         not run     not read
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -195,6 +197,17 @@ setup figures are sign-off's, equal to the flow's and the flat ones; its hold is
 figure inside the partitions, which sign-off, timing the partitions by their views, reads as
 +0.042 ns (``engine-route-25.rst``). engine-route-26 is its round 4 again with earlier launch
 clocks, whose routed setup fell to -0.916 ns (the flow's figures; ``engine-route-26.rst``).
+engine-route-27 is a fresh clone's build on a new machine at 956743d (10 threads: the pointer
+packet queue of d18a40c and the tree stage's scan_clk pin drivers), whose global route stopped
+on its setup limit, every failing path in the event counters' incrementer, whose cells the tree's
+legalization had moved by up to 170 um; its figures are that stage's (``engine-route-27.rst``).
+The partition of the same build, made again from an empty folder at 10 threads, is reasm-route-13
+once more: its whole ``signoff run`` (the make's, without ``--record``, 86 minutes) ends in SIGNOFF
+PASS with 29 checks, ``record`` among them, every figure equal to the recorded ones.
+engine-route-28 took engine-route-27's placement through 0737dff's tree stage, which holds the
+logic in place while the tree is legalized; global route passed its limit, but the tree's latency
+rose to 7.36 ns on the routed extraction, and the trial was rejected (25437ae). Its figures are the
+first ECO round's at its start, on the routed extraction (``engine-route-28.rst``).
 ``handoff-01.rst`` records the views of every mode and the flat hand-off constraints, tried on the
 partition's synthesized netlist, and their load check failing on a bad input.
 ``notch-01.rst`` records the finish stage's notch patches, found on each routed layout

@@ -18,10 +18,13 @@ edge. The routed partition of reasm-route-13 is in `runs/reasm-route-13_final.pn
 
 ## Status
 
-**The head's design is not signed off.** The partition of the repaired RTL is (reasm-route-13,
-SIGNOFF PASS at the head's RTL); the top of the same build is not (engine-route-25: SIGNOFF FAIL
-on setup slack alone, and the own flat checks fail shift hold inside the partitions and core
-skew). `tb/pending` lists every open item.
+**The head's design is not signed off.** The partition is (reasm-route-13, SIGNOFF PASS at the
+head's partition RTL, made again from an empty folder on a new machine with the same figures).
+The head's top, whose re-encapsulator takes its packet queue by pointers (d18a40c), has no
+layout past global route (engine-route-27, below); the last routed top, engine-route-25, is of
+the RTL before that change and ends in SIGNOFF FAIL on setup slack alone, with the own flat
+checks failing shift hold inside the partitions and core skew. `tb/pending` lists every open
+item.
 
 The RTL holds the four repairs of `runs/repairs-01.rst`, each with its case in the bench: a route
 decision taken one cycle before its descriptor's beat 0 is no longer applied to it, mode N carries
@@ -30,8 +33,10 @@ longer writes a cleared value into a core field, and the input FIFO cuts a frame
 the parser instead of overwriting unread entries (specification, Router interface, Frame bursts,
 Resets and Cut frames). With them came SRAM read ports held to 0.064 pF in every mode's
 constraints, timing views with the arcs of every mode, and hand-off constraints written flat
-(`runs/handoff-01.rst`). The only RTL change since the layout is to comments (598c2f6); both
-netlists synthesize equal to those laid out.
+(`runs/handoff-01.rst`). Since engine-route-25's layout the top's RTL has changed once: the
+packet queue's two entries are named by read and write pointers (d18a40c), so that the cutter's
+late pop, which ended engine-route-25's worst path, reaches three flops and no entry; the
+partition's netlist synthesizes equal to the one laid out.
 
 - **Partition** (reasm-route-13, `runs/reasm-route-13.rst`): 51,480 synthesized cells on an
   outline derived from the repaired netlists (partition 1263.36 x 1988.28 um, 52.2% at the
@@ -54,6 +59,15 @@ netlists synthesize equal to those laid out.
   flat setup figures now agree. A trial that moved the launch clocks of that path earlier
   (engine-route-26) routed at -0.916 ns, since the shift session's hold repair then delayed a
   shared input.
+- **Top at the head** (engine-route-27 and -28, `runs/engine-route-27.rst`,
+  `runs/engine-route-28.rst`): a new machine's build at 956743d. Placement reads -0.246 ns (an
+  SRAM read of the packet buffer; no packet-queue path among the worst). Global route stops on
+  its -0.5 ns limit at -2.270 ns: the tree stage's legalization of its 1,298 padding buffers
+  moved the event counters' incrementer cells by up to 170 um, and their path fell from
+  +0.929 ns to -2.270 ns. Holding the logic in place during that legalization (0737dff) passed
+  global route at -0.227 ns, but the top registers' clock latency then reached 7.36 ns on the
+  routed extraction, against the 5.1 ns insertion limit, and 25437ae reverts it. No top of the
+  head's RTL is routed through the ECO or signed off.
 - **Own checks** on engine-route-25 with reasm-route-13 (flat-17, idle-power-10, xcheck-12,
   scan-sim-12):
   targets pass (utilization at the floorplan 52.2% in the partition and 52.4% in the top's own
@@ -64,9 +78,11 @@ netlists synthesize equal to those laid out.
   core skew, 1.017 ns slow against 0.6 ns (insertion 4.916 ns, within 5.1 ns); idle power is 8.7%
   of the workload's (24.89 of 286.01 mW); the four-state check passes; the scan shift simulation
   passes (all 20 chains intact, 4,102 shift cycles).
-- **CI** on 1ff878f and on 34546fd (`.ci/run` on a clean clone, empty HOME, 42 and 43 minutes): passes; the bench 16 of
-  16 (partition) and 21 of 21 (top), coverage and mutants at both levels, the partition's flow
-  through global placement and the early checks.
+- **CI** on 0737dff (`.ci/run` on a clean clone, empty HOME, 42 minutes): passes; the bench 16
+  of 16 (partition) and 21 of 21 (top), coverage and mutants at both levels (top 30 of 30 and
+  20 of 20, partition 27 of 30 and 15 of 20), the partition's flow through global placement and
+  the early checks. The later commits change backend scripts, which CI does not run, and
+  records.
 
 Earlier layouts, of the RTL before the repairs (ad79ee3 and older), were signed off at both
 levels: reasm-route-11 and engine-route-21 end in SIGNOFF PASS in whole `signoff run`s, with every
@@ -100,22 +116,25 @@ Their records and every other run are in `runs/README.rst`.
   the tree's buffers ahead of them and their own flops hang behind one buffer
   (`flow/gse_engine/clock_root.tcl`); in the partition the entry gate sits on the `core_clk`
   pin's net. A netlist that synthesizes unchanged keeps its date, so a change to comments alone
-  redoes no later stage.
+  redoes no later stage. At the top the tree stage drives each partition's `scan_clk` pin from a
+  sg13g2_buf_16 beside it, and the last round balances those pins against the `core_clk` pins
+  in shift on the routed extraction (`flow/gse_engine/scan_pin_balance.tcl`).
 - **RTL freeze.** The RTL was frozen at commit d33ef65. Two timing changes at the top followed,
   each with a report as its reason (462141d, the counter update over two core cycles; 2f30508,
   the packet buffer's fetch decision registered a cycle ahead), then the four repairs above, each
-  with a failing bench case as its reason. An RTL change needs a reason from a report, a review
+  with a failing bench case as its reason, then a third timing change at the top (d18a40c, the
+  packet queue by pointers), whose reason is engine-route-25's worst path. An RTL change needs a reason from a report, a review
   or a failing test, given in its commit.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Carried throughput, mode W | 12,000 Mb/s | 12,367 Mb/s, every PDU delivered | bench `workload_w`, CI on 1ff878f |
-| Carried throughput, mode N | 6,000 Mb/s | 6,396 Mb/s, every PDU delivered; 7,274-byte frames of 80-byte PDUs on all four partitions at once carried whole | bench `workload_n`, CI on 1ff878f |
-| Switch W to N to W mid-stream | no packet lost or corrupted | passes | bench `switch`, CI on 1ff878f |
-| Header to context decision | 6 core cycles | 5 cycles, RTL assertion on every lookup | bench, CI on 1ff878f |
-| CRC-32 update of a 64-bit word | 1 cycle | one-cycle unit, RTL assertion against a byte-serial reference | bench, CI on 1ff878f |
-| Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.3% | reasm-route-13's sign-off run (partition); CI on 1ff878f (top) |
-| Setup, slow corner with OCV, all modes | 0 ns | partition met, +0.3302 ns (reasm-route-13); top **missed**, -0.2499 ns in func_w (engine-route-25; flow, sign-off and flat timing agree) | reasm-route-13's and engine-route-25's sign-off runs; flat-17 |
+| Carried throughput, mode W | 12,000 Mb/s | 12,367 Mb/s, every PDU delivered | bench `workload_w`, CI on 0737dff |
+| Carried throughput, mode N | 6,000 Mb/s | 6,396 Mb/s, every PDU delivered; 7,274-byte frames of 80-byte PDUs on all four partitions at once carried whole | bench `workload_n`, CI on 0737dff |
+| Switch W to N to W mid-stream | no packet lost or corrupted | passes | bench `switch`, CI on 0737dff |
+| Header to context decision | 6 core cycles | 5 cycles, RTL assertion on every lookup | bench, CI on 0737dff |
+| CRC-32 update of a 64-bit word | 1 cycle | one-cycle unit, RTL assertion against a byte-serial reference | bench, CI on 0737dff |
+| Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.3% | reasm-route-13's sign-off run (partition); CI on 0737dff (top) |
+| Setup, slow corner with OCV, all modes | 0 ns | partition met, +0.3302 ns (reasm-route-13); top **missed**, -0.2499 ns in func_w (engine-route-25, RTL before d18a40c; flow, sign-off and flat timing agree); the head's top stops at global route, -2.270 ns (engine-route-27) | reasm-route-13's and engine-route-25's sign-off runs; flat-17 |
 | Hold, all corners and modes | 0 ns | partition met, +0.0733 ns (reasm-route-13); top **missed**, -0.252 ns flat in shift at the slow corner inside `u_reasm1` (engine-route-25; sign-off, timing the partitions by their views, reads +0.042 ns) | reasm-route-13's sign-off run; flat-17 |
 | Static IR drop per rail | 1.5% a level | partition 0.035% (VDD), 0.034% (VSS) (reasm-route-13); top 0.135% (VDD), 0.102% (VSS) (engine-route-25) | reasm-route-13's and engine-route-25's sign-off runs |
 | Idle standard-cell power | at most 15% of workload | 8.7% on the final netlists with parasitics (24.89 of 286.01 mW) on engine-route-25; 7.9% on engine-route-21 | idle-power-10 |
@@ -124,8 +143,8 @@ Their records and every other run are in `runs/README.rst`.
 | Utilization at floorplan | 52% at each level | partition 52.2%, top's own area 52.4% | targets check on engine-route-25 (flat-17) |
 | Channels between partitions | under 30 um | 24.96 um | targets check on engine-route-25 (flat-17) |
 
-Sizes: the partition synthesizes to 51,480 cells and the top's own logic to 55,122
-(synthesis report)
+Sizes: the partition synthesizes to 51,480 cells and the top's own logic to 55,193 at the head
+(55,122 before d18a40c; synthesis report)
 (BEAM_QUEUE_DEPTH = 4, the allowed depth nearest the planned size), against 16,000 planned for
 each, so the die is 5.15 x 2.57 mm rather than the planned 4.2 x 2.1 mm. Nothing was padded or
 cut; the runs record where the cells go.
