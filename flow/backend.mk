@@ -31,6 +31,9 @@ export CTS_ARGS ?= -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_S
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -buf_list {$(CTS_BUF_LIST)} -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none $(CTS_LEVEL_ARGS)
 export CTS_HOLD_MARGIN ?= 0.05
+# Cells on paths with less setup slack than this (ns, ideal clocks) stay in place while the
+# tree's cells are legalized (cts.tcl); empty holds none.
+export TREE_HOLD_SLACK ?=
 
 # Setup repair after the tree keeps a margin for the difference between the flow's estimates and
 # sign-off's extraction, which read the slow corner 0.45 ns worse on the partition's worst path
@@ -45,7 +48,7 @@ export CAP_MARGIN ?= 30
 export SLEW_MARGIN ?= 20
 
 $(BUILD)/cts.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/cts.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/clock_mux_flops.tcl $(SCRIPTS)/trim_delay_chains.tcl $(wildcard $(LEVEL_SCRIPTS)/pre_cts.tcl $(LEVEL_SCRIPTS)/post_cts.tcl $(LEVEL_SCRIPTS)/clock_root.tcl $(LEVEL_SCRIPTS)/shift_balance.tcl) $(SCRIPTS)/shift_hold.tcl $(SCRIPTS)/partition_views.tcl $(wildcard $(PARTITION_TIMING)/*.lib $(PARTITION_TIMING)/*.lef) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/load.tcl $(SDC_FILE) constraints/$(LEVEL)/shift.sdc,REPAIR_DONT_USE CTS_ARGS CLOCK_TRUNK_STEP FAR_CLOCK_PIN CLOCK_PAD_DELAY CTS_HOLD_MARGIN REPAIR_SETUP_MARGIN SETUP_REPAIR_ARGS SHIFT_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN)
+	$(call stamp,$(SCRIPTS)/cts.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl) $(SCRIPTS)/clock_mux_flops.tcl $(SCRIPTS)/trim_delay_chains.tcl $(wildcard $(LEVEL_SCRIPTS)/pre_cts.tcl $(LEVEL_SCRIPTS)/post_cts.tcl $(LEVEL_SCRIPTS)/clock_root.tcl $(LEVEL_SCRIPTS)/shift_balance.tcl) $(SCRIPTS)/shift_hold.tcl $(SCRIPTS)/partition_views.tcl $(wildcard $(PARTITION_TIMING)/*.lib $(PARTITION_TIMING)/*.lef) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/load.tcl $(SDC_FILE) constraints/$(LEVEL)/shift.sdc,REPAIR_DONT_USE CTS_ARGS CLOCK_TRUNK_STEP FAR_CLOCK_PIN CLOCK_PAD_DELAY CTS_HOLD_MARGIN TREE_HOLD_SLACK REPAIR_SETUP_MARGIN SETUP_REPAIR_ARGS SHIFT_HOLD_MARGIN CAP_MARGIN SLEW_MARGIN)
 
 $(BUILD)/7_cts.odb: $(BUILD)/6_placed.odb $(BUILD)/cts.stamp $(PARTITION_LEF)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports

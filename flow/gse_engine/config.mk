@@ -116,6 +116,10 @@ export CLOCK_TRUNK_STEP = 700
 # A register or SRAM clock pin farther than this (um) from its clock buffer gets a buffer of its own.
 export FAR_CLOCK_PIN = 250
 export CLOCK_PAD_DELAY = 0.106
+# The tree's legalization keeps in place the cells of paths with less than 1.0 ns of setup slack
+# after placement: the event counters' incrementer (+0.929 ns) moved by up to 170 um under the
+# padding on engine-route-27.
+export TREE_HOLD_SLACK = 1.0
 # The ECO's routed clock balance (eco_clock.tcl) keeps every top register within this (ns) of each
 # end of the partitions' registers' span, against the core skew limit of 0.6 ns, so that the nets
 # that the balance adds, timed on estimates, and the later repairs have 0.1 ns between them.

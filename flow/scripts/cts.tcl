@@ -9,6 +9,30 @@ source flow/scripts/clock_report.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
+# LOGIC ON NEAR-CRITICAL PATHS
+# The tree's buffers, and at the top its padding (1,298 sg13g2_buf_16 on engine-route-27), are
+# placed where their loads or drivers are, and their legalization pushes the placed logic aside:
+# on engine-route-27 the event counters' 24-bit incrementer moved by up to 170 um, and its path
+# went from +0.929 ns after placement to -2.270 ns at global route. Holding all logic in place
+# instead sent the tree's cells to far free sites and its latency to 7.36 ns (engine-route-28).
+# Here only the cells on the paths that have less than TREE_HOLD_SLACK (ns) of setup slack, read
+# now with ideal clocks, are held while the tree is legalized; the rest give the tree room.
+set tree_held_names [dict create]
+if {[info exists ::env(TREE_HOLD_SLACK)] && $::env(TREE_HOLD_SLACK) ne ""} {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $::env(TREE_HOLD_SLACK)] {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "" || $iterm eq "NULL"} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} continue
+      if {[string match u_clocks.* [$inst getName]]} continue
+      dict set tree_held_names [$inst getName] 1
+    }
+  }
+  puts "Logic on paths under $::env(TREE_HOLD_SLACK) ns of setup slack: [dict size $tree_held_names] cells"
+}
+
 # SRAM CLOCK GATES
 # Each SRAM's gate is moved beside the SRAM's clock pin, so that the weak gating cell drives a
 # short wire. From 500 um away it gave the pin a 1.1 ns slew at the slow corner, and the SRAM's
@@ -112,11 +136,22 @@ tie_clock_mux_flops
 set_propagated_clock [all_clocks]
 source flow/scripts/trim_delay_chains.tcl
 trim_delay_chains slow
+set tree_held {}
+dict for {name -} $tree_held_names {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend tree_held $inst
+  }
+}
 if {[file exists flow/$::env(LEVEL)/post_cts.tcl]} {
   source flow/$::env(LEVEL)/post_cts.tcl
 }
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+foreach inst $tree_held {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 report_clock_latencies "after the tree"
 write_db $::env(BUILD)/7_cts_raw.odb
