@@ -21,7 +21,7 @@ edge. The routed partition of reasm-route-13 is in `runs/reasm-route-13_final.pn
 **The head's design is not signed off.** The partition is (reasm-route-13, SIGNOFF PASS at the
 head's partition RTL, made again from an empty folder on a new machine with the same figures).
 The head's top, whose re-encapsulator takes its packet queue by pointers (d18a40c), has no
-layout past global route (engine-route-27, below); the last routed top, engine-route-25, is of
+recorded layout past global route (engine-route-27 to -29, below); the last routed top, engine-route-25, is of
 the RTL before that change and ends in SIGNOFF FAIL on setup slack alone, with the own flat
 checks failing shift hold inside the partitions and core skew. `tb/pending` lists every open
 item.
@@ -66,8 +66,10 @@ partition's netlist synthesizes equal to the one laid out.
   moved the event counters' incrementer cells by up to 170 um, and their path fell from
   +0.929 ns to -2.270 ns. Holding the logic in place during that legalization (0737dff) passed
   global route at -0.227 ns, but the top registers' clock latency then reached 7.36 ns on the
-  routed extraction, against the 5.1 ns insertion limit, and 25437ae reverts it. No top of the
-  head's RTL is routed through the ECO or signed off.
+  routed extraction, against the 5.1 ns insertion limit, and 25437ae reverts it. Holding only
+  the 2,193 cells of paths under 1.0 ns of setup slack (dace463, engine-route-29) keeps the
+  tree's latency (4.88 ns latest at global route) and passes global route at -0.299 ns setup and
+  +0.023 ns hold. No top of the head's RTL is routed through the ECO or signed off.
 - **Own checks** on engine-route-25 with reasm-route-13 (flat-17, idle-power-10, xcheck-12,
   scan-sim-12):
   targets pass (utilization at the floorplan 52.2% in the partition and 52.4% in the top's own
@@ -118,7 +120,9 @@ Their records and every other run are in `runs/README.rst`.
   pin's net. A netlist that synthesizes unchanged keeps its date, so a change to comments alone
   redoes no later stage. At the top the tree stage drives each partition's `scan_clk` pin from a
   sg13g2_buf_16 beside it, and the last round balances those pins against the `core_clk` pins
-  in shift on the routed extraction (`flow/gse_engine/scan_pin_balance.tcl`).
+  in shift on the routed extraction (`flow/gse_engine/scan_pin_balance.tcl`). While the tree's
+  cells are legalized, the cells of paths under 1.0 ns of setup slack stay in place
+  (`TREE_HOLD_SLACK`).
 - **RTL freeze.** The RTL was frozen at commit d33ef65. Two timing changes at the top followed,
   each with a report as its reason (462141d, the counter update over two core cycles; 2f30508,
   the packet buffer's fetch decision registered a cycle ahead), then the four repairs above, each
@@ -134,7 +138,7 @@ Their records and every other run are in `runs/README.rst`.
 | Header to context decision | 6 core cycles | 5 cycles, RTL assertion on every lookup | bench, CI on 0737dff |
 | CRC-32 update of a 64-bit word | 1 cycle | one-cycle unit, RTL assertion against a byte-serial reference | bench, CI on 0737dff |
 | Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.3% | reasm-route-13's sign-off run (partition); CI on 0737dff (top) |
-| Setup, slow corner with OCV, all modes | 0 ns | partition met, +0.3302 ns (reasm-route-13); top **missed**, -0.2499 ns in func_w (engine-route-25, RTL before d18a40c; flow, sign-off and flat timing agree); the head's top stops at global route, -2.270 ns (engine-route-27) | reasm-route-13's and engine-route-25's sign-off runs; flat-17 |
+| Setup, slow corner with OCV, all modes | 0 ns | partition met, +0.3302 ns (reasm-route-13); top **missed**, -0.2499 ns in func_w (engine-route-25, RTL before d18a40c; flow, sign-off and flat timing agree); the head's top at global route -0.299 ns (engine-route-29) | reasm-route-13's and engine-route-25's sign-off runs; flat-17 |
 | Hold, all corners and modes | 0 ns | partition met, +0.0733 ns (reasm-route-13); top **missed**, -0.252 ns flat in shift at the slow corner inside `u_reasm1` (engine-route-25; sign-off, timing the partitions by their views, reads +0.042 ns) | reasm-route-13's sign-off run; flat-17 |
 | Static IR drop per rail | 1.5% a level | partition 0.035% (VDD), 0.034% (VSS) (reasm-route-13); top 0.135% (VDD), 0.102% (VSS) (engine-route-25) | reasm-route-13's and engine-route-25's sign-off runs |
 | Idle standard-cell power | at most 15% of workload | 8.7% on the final netlists with parasitics (24.89 of 286.01 mW) on engine-route-25; 7.9% on engine-route-21 | idle-power-10 |
