@@ -150,6 +150,10 @@ export ECO_HOLD_ROUND = 1
 # clock pins, each pin kept within about a buffer of the latest register arrival, left -0.037 ns
 # before the hold repair.
 export USEFUL_SKEW_STEPS = 3
+# Those capture clocks stay within 0.55 ns of the partitions' earliest register at the slow corner,
+# the core skew target of 0.6 ns less 0.05 ns for the routing that follows: on engine-route-25
+# the step took _83474_ to 4.916 ns against the partitions' earliest 4.167 ns.
+export USEFUL_SKEW_SPAN = 0.55
 # The same round can give each register that launches a path still failing its clock from an
 # earlier net of its own branch (LAUNCH_SKEW_DELAY > 0, flow/scripts/useful_skew.tcl). It is off:
 # on engine-route-26 it moved u_reencap.cut_state_q[1] and [0] 0.34 ns earlier and the round's

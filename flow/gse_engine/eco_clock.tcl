@@ -25,11 +25,13 @@
 # timing read -0.027 ns of hold inside u_reasm0 on engine-route-16, where u_reasm1 and u_reasm2,
 # which took no padding, had +0.091 ns.
 
-proc balance_pad {block master net count prefix} {
+proc balance_pad {block master net count prefix {net_loads ""}} {
   global balance_pads
   set driver [$net getFirstOutput]
   set box [[$driver getInst] getBBox]
-  set net_loads [loads $net]
+  if {$net_loads eq ""} {
+    set net_loads [loads $net]
+  }
   set from $net
   for {set index 0} {$index < $count} {incr index} {
     set buffer [odb::dbInst_create $block $master ${prefix}_$balance_pads]
@@ -80,8 +82,37 @@ proc balance_tree {block master net arrival low high delay shift} {
     set net [balance_pad $block $master $net $count clock_balance]
     set shift [expr {$shift + $count * $delay}]
   }
+  # Registers on the net itself that still come before the span's end less CLOCK_BALANCE_SKEW,
+  # because the net also feeds later branches, take a chain of their own.
+  set early {}
+  set own_chain ""
+  set early_low 1
+  set early_high -1
+  set net_loads [loads $net]
+  foreach iterm $net_loads {
+    set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {![dict exists $arrival $name]} continue
+    set time [dict get $arrival $name]
+    if {$time + $shift >= $low} continue
+    lappend early $iterm
+    set early_low [expr {min($early_low, $time)}]
+    set early_high [expr {max($early_high, $time)}]
+  }
+  if {[llength $early] > 0 && [llength $early] < [llength $net_loads]} {
+    set wanted [expr {int(ceil(($low - $early_low - $shift) / $delay - 1e-6))}]
+    set room [expr {int(floor(($high - $early_high - $shift) / $delay))}]
+    set count [expr {min($wanted, $room)}]
+    if {$count > 0} {
+      global balance_pads
+      # The new chain's registers are not balanced again below.
+      set own_chain clock_balance_$balance_pads
+      balance_pad $block $master $net $count clock_balance $early
+      puts [format "Clock balance: %d registers on %s take %d buffers of their own" [llength $early] [$net getName] $count]
+    }
+  }
   foreach iterm [loads $net] {
     set inst [$iterm getInst]
+    if {[$inst getName] eq $own_chain} continue
     if {[regexp {^sg13g2_(buf|inv|s?lgcp)_} [[$inst getMaster] getName]] && [output_net $inst] ne "NULL"} {
       balance_tree $block $master [output_net $inst] $arrival $low $high $delay $shift
     }

@@ -8,6 +8,7 @@
 # never so many that
 #   - its clock arrives within about a buffer's delay of the latest register arrival of its clock
 #     at any corner, so that the registers' span of arrivals (the core skew limit) does not grow,
+#     nor, with USEFUL_SKEW_SPAN, of the partitions' earliest register plus that span,
 #   - the paths that it launches keep less than slack_limit of setup slack, or
 #   - its data input keeps less than hold_limit (ns) of hold slack; the hold repair that follows
 #     restores the hold margin.
@@ -28,6 +29,54 @@ proc delay_capture_clocks {slack_limit hold_limit max_steps master prefix} {
           dict set latest $clk $corner $time
         }
       }
+    }
+  }
+  # At a level with partitions, the core skew target counts the partitions' registers too: on
+  # engine-route-25 this step took _83474_ to 4.916 ns at the slow corner, the latest register
+  # arrival, while the partitions' earliest register saw core_fast at 4.167 ns, and the flat core
+  # skew read 1.017 ns against 0.6 ns. With USEFUL_SKEW_SPAN (ns, at the slow corner) set, a
+  # delayed core_fast clock also stays within that span of the partitions' earliest register:
+  # their core_clk pins' arrival plus the shortest clock tree path of their timing view, at each
+  # corner, the span scaled by that corner's arrival.
+  set span [expr {[info exists ::env(USEFUL_SKEW_SPAN)] ? $::env(USEFUL_SKEW_SPAN) : ""}]
+  set partition_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "gse_reasm"} {
+      lappend partition_pins [get_pins [$inst getName]/core_clk]
+    }
+  }
+  if {$span ne "" && [llength $partition_pins] > 0 && [dict exists $latest core_fast]} {
+    set earliest_partition [dict create]
+    foreach corner [dict keys [dict get $latest core_fast]] {
+      set view $::env(PARTITION_TIMING)/gse_reasm_$corner.lib
+      set channel [open $view]
+      set text [read $channel]
+      close $channel
+      if {![regexp {pin\("core_clk"\)(.*?)pin\(} $text -> core_clk_text]
+          || ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $core_clk_text -> internal_min]} {
+        error "no shortest clock tree path for core_clk in $view"
+      }
+      set first ""
+      foreach pin $partition_pins {
+        set time [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_fast $corner]
+        if {$first eq "" || $time < $first} { set first $time }
+      }
+      dict set earliest_partition $corner [expr {$first + $internal_min * 1e-9}]
+    }
+    dict for {corner first} $earliest_partition {
+      set cap [expr {$first + $span * 1e-9 * $first / [dict get $earliest_partition slow]}]
+      puts [format "Useful skew: core_fast at %s, partitions' earliest register %.3f ns, latest register %.3f ns, capture clocks held to %.3f ns" \
+        $corner [expr {$first * 1e9}] [expr {[dict get $latest core_fast $corner] * 1e9}] [expr {$cap * 1e9}]]
+      if {$cap < [dict get $latest core_fast $corner]} {
+        dict set latest core_fast $corner $cap
+      }
+    }
+  }
+  # Each register clock pin's arrival by name, for the registers behind clock gates.
+  set arrivals [dict create]
+  dict for {clk pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      dict set arrivals $clk [get_full_name $pin] $corners
     }
   }
   # The path ends are read first: an edit of the netlist leaves them stale.
@@ -52,6 +101,16 @@ proc delay_capture_clocks {slack_limit hold_limit max_steps master prefix} {
       continue
     }
     set launch [dict get $latest $clock]
+    # A clock gate's clock pin delays every register behind it: the bound then holds for the
+    # latest of those, whose arrival follows the gate's by the same amount.
+    set behind [dict create]
+    if {[regexp {lgcp} [get_property $inst ref_name]]} {
+      set behind [gated_offsets $inst $clock_pin $clock $arrivals]
+      if {[dict size $behind] == 0} {
+        puts "Useful skew: $name skipped, no register behind its clock gate"
+        continue
+      }
+    }
     set steps 0
     while {$steps < $max_steps} {
       set slack [get_property $data_pin slack_max]
@@ -59,6 +118,9 @@ proc delay_capture_clocks {slack_limit hold_limit max_steps master prefix} {
       set capture [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] $clock]
       set room 1
       dict for {corner time} $capture {
+        if {[dict exists $behind $corner]} {
+          set time [expr {$time + [dict get $behind $corner]}]
+        }
         # About one buffer's delay must remain before the latest arrival at every corner.
         if {[dict get $launch $corner] - $time < 0.12e-9 * ([dict get $capture $corner] / [dict get $capture slow])} {
           set room 0
@@ -95,6 +157,48 @@ proc delay_capture_clocks {slack_limit hold_limit max_steps master prefix} {
   }
   puts "Useful skew: $added buffers ahead of capture clock pins"
   return $added
+}
+
+# The latest arrival of clock at the registers behind a clock gate, through buffers, inverters
+# and further gates, less the arrival at the gate's clock pin, at each corner; empty if none.
+proc gated_offsets {inst clock_pin clock arrivals} {
+  set gate [sta::sta_to_db_inst $inst]
+  set nets {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  set latest [dict create]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        set pin_name [string map {\\ ""} "[$load getName]/[[$iterm getMTerm] getName]"]
+        if {[dict exists $arrivals $clock $pin_name]} {
+          dict for {corner time} [dict get $arrivals $clock $pin_name] {
+            if {![dict exists $latest $corner] || $time > [dict get $latest $corner]} {
+              dict set latest $corner $time
+            }
+          }
+        } elseif {[regexp {^sg13g2_(buf|inv|s?lgcp)_} [[$load getMaster] getName]]} {
+          foreach out [$load getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  set gate_time [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] $clock]
+  set offsets [dict create]
+  dict for {corner time} $latest {
+    dict set offsets $corner [expr {$time - [dict get $gate_time $corner]}]
+  }
+  return $offsets
 }
 
 # EARLIER LAUNCH CLOCKS ON FAILING SETUP PATHS
