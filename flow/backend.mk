@@ -131,6 +131,10 @@ export USEFUL_SKEW_STEPS ?= 0
 # stays within this span of the partitions' earliest register (the core skew target); empty, no
 # such bound.
 export USEFUL_SKEW_SPAN ?=
+# LATE_CLOCK_DELAY (ns) > 0, with USEFUL_SKEW_SPAN: the same round gives each register whose clock
+# arrives after that span its clock from an earlier net of its own branch, through one new buffer
+# whose delay at the slow corner this estimates (useful_skew.tcl); 0 leaves them as they are.
+export LATE_CLOCK_DELAY ?= 0
 # LAUNCH_SKEW_DELAY (ns) > 0: the same round gives each register that launches a failing setup
 # path its clock from an earlier net of its own branch, through one new buffer whose delay at the
 # slow corner this estimates (useful_skew.tcl); 0 leaves the launch clocks as they are.
@@ -193,7 +197,7 @@ $(BUILD)/12_eco3.odb: $(BUILD)/11_eco2.odb $(BUILD)/eco3.stamp
 	@test -f $@
 
 $(BUILD)/eco4.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/eco_route.tcl constraints/$(LEVEL)/shift.sdc $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/scan_pin_balance.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/clock_pin_slew.tcl $(SCRIPTS)/useful_skew.tcl $(SDC_FILE),REPAIR_DONT_USE ECO4_INPUT ECO2_SETUP_MARGIN ECO4_HOLD_MARGIN SRAM_HOLD_MARGIN CLOCK_PIN_SLEW CLOCK_PIN_DISTANCE USEFUL_SKEW_STEPS USEFUL_SKEW_SPAN LAUNCH_SKEW_DELAY SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN)
+	$(call stamp,$(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/eco_route.tcl constraints/$(LEVEL)/shift.sdc $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/scan_pin_balance.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/clock_pin_slew.tcl $(SCRIPTS)/useful_skew.tcl $(SDC_FILE),REPAIR_DONT_USE ECO4_INPUT ECO2_SETUP_MARGIN ECO4_HOLD_MARGIN SRAM_HOLD_MARGIN CLOCK_PIN_SLEW CLOCK_PIN_DISTANCE USEFUL_SKEW_STEPS USEFUL_SKEW_SPAN LATE_CLOCK_DELAY LAUNCH_SKEW_DELAY SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN)
 
 $(BUILD)/13_eco4.odb: $(BUILD)/$(ECO4_INPUT) $(BUILD)/eco4.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports

@@ -154,6 +154,11 @@ export USEFUL_SKEW_STEPS = 3
 # the core skew target of 0.6 ns less 0.05 ns for the routing that follows: on engine-route-25
 # the step took _83474_ to 4.916 ns against the partitions' earliest 4.167 ns.
 export USEFUL_SKEW_SPAN = 0.55
+# Registers whose clock arrives after that span take it from an earlier net of their branch
+# through a sg13g2_buf_16 (flow/scripts/useful_skew.tcl, advance_late_clocks): on engine-route-29's
+# routed extraction two read data registers of the packet buffer's bank 3 saw the clock at
+# 5.544 ns, behind the tree's wire buffers to their far place.
+export LATE_CLOCK_DELAY = 0.15
 # The same round can give each register that launches a path still failing its clock from an
 # earlier net of its own branch (LAUNCH_SKEW_DELAY > 0, flow/scripts/useful_skew.tcl). It is off:
 # on engine-route-26 it moved u_reencap.cut_state_q[1] and [0] 0.34 ns earlier and the round's

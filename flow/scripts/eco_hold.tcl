@@ -51,6 +51,20 @@ global_route -start_incremental
 move_slow_clock_pins $::env(CLOCK_PIN_SLEW) $::env(CLOCK_PIN_DISTANCE)
 estimate_parasitics -placement
 read_corner_spef $spef
+# Registers whose clock arrives after the core skew cap take it from an earlier net of their
+# branch (useful_skew.tcl, advance_late_clocks), in one pass: on engine-route-29's routed
+# extraction a second pass moved the first pass's buffers further up and hung 198 sg13g2_buf_16
+# on the bank read clocks' upper nets, and the latest register arrival rose from 4.87 to 9.67 ns
+# on estimates.
+if {$::env(LATE_CLOCK_DELAY) > 0} {
+  source flow/scripts/useful_skew.tcl
+  if {[advance_late_clocks $::env(ECO2_SETUP_MARGIN) $::env(LATE_CLOCK_DELAY) sg13g2_buf_16 eco4_late]} {
+    estimate_parasitics -placement
+    read_corner_spef $spef
+    report_worst_slack -max
+    report_clock_latencies "after the late clocks"
+  }
+}
 # Registers that capture failing setup paths take a later clock (useful_skew.tcl), ahead of the
 # hold repair, which then restores the hold margin at their data pins.
 if {$::env(USEFUL_SKEW_STEPS) > 0} {

@@ -1,3 +1,46 @@
+# The latest core_fast arrival that the core skew target leaves to the top's registers, at each
+# corner: the partitions' earliest register (their core_clk pins' arrival plus the shortest clock
+# tree path of their timing view) plus USEFUL_SKEW_SPAN (ns at the slow corner), scaled by the
+# corner's arrival. Empty without partitions or without USEFUL_SKEW_SPAN. latest holds each
+# corner's latest register arrival, for the report.
+proc partition_skew_caps {latest} {
+  set caps [dict create]
+  set span [expr {[info exists ::env(USEFUL_SKEW_SPAN)] ? $::env(USEFUL_SKEW_SPAN) : ""}]
+  set partition_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "gse_reasm"} {
+      lappend partition_pins [get_pins [$inst getName]/core_clk]
+    }
+  }
+  if {$span eq "" || [llength $partition_pins] == 0} {
+    return $caps
+  }
+  set earliest_partition [dict create]
+  foreach corner [dict keys $latest] {
+    set view $::env(PARTITION_TIMING)/gse_reasm_$corner.lib
+    set channel [open $view]
+    set text [read $channel]
+    close $channel
+    if {![regexp {pin\("core_clk"\)(.*?)pin\(} $text -> core_clk_text]
+        || ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $core_clk_text -> internal_min]} {
+      error "no shortest clock tree path for core_clk in $view"
+    }
+    set first ""
+    foreach pin $partition_pins {
+      set time [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_fast $corner]
+      if {$first eq "" || $time < $first} { set first $time }
+    }
+    dict set earliest_partition $corner [expr {$first + $internal_min * 1e-9}]
+  }
+  dict for {corner first} $earliest_partition {
+    set cap [expr {$first + $span * 1e-9 * $first / [dict get $earliest_partition slow]}]
+    puts [format "Core skew: core_fast at %s, partitions' earliest register %.3f ns, latest register %.3f ns, top registers held to %.3f ns" \
+      $corner [expr {$first * 1e9}] [expr {[dict get $latest $corner] * 1e9}] [expr {$cap * 1e9}]]
+    dict set caps $corner $cap
+  }
+  return $caps
+}
+
 # LATER CAPTURE CLOCKS ON FAILING SETUP PATHS
 # After the third round of the repaired RTL's top, the failing setup paths ran across the die
 # inside the re-encapsulator (u_reencap.cut_state_q[0] to _83466_, -0.424 ns on the routed
@@ -34,39 +77,10 @@ proc delay_capture_clocks {slack_limit hold_limit max_steps master prefix} {
   # At a level with partitions, the core skew target counts the partitions' registers too: on
   # engine-route-25 this step took _83474_ to 4.916 ns at the slow corner, the latest register
   # arrival, while the partitions' earliest register saw core_fast at 4.167 ns, and the flat core
-  # skew read 1.017 ns against 0.6 ns. With USEFUL_SKEW_SPAN (ns, at the slow corner) set, a
-  # delayed core_fast clock also stays within that span of the partitions' earliest register:
-  # their core_clk pins' arrival plus the shortest clock tree path of their timing view, at each
-  # corner, the span scaled by that corner's arrival.
-  set span [expr {[info exists ::env(USEFUL_SKEW_SPAN)] ? $::env(USEFUL_SKEW_SPAN) : ""}]
-  set partition_pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "gse_reasm"} {
-      lappend partition_pins [get_pins [$inst getName]/core_clk]
-    }
-  }
-  if {$span ne "" && [llength $partition_pins] > 0 && [dict exists $latest core_fast]} {
-    set earliest_partition [dict create]
-    foreach corner [dict keys [dict get $latest core_fast]] {
-      set view $::env(PARTITION_TIMING)/gse_reasm_$corner.lib
-      set channel [open $view]
-      set text [read $channel]
-      close $channel
-      if {![regexp {pin\("core_clk"\)(.*?)pin\(} $text -> core_clk_text]
-          || ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $core_clk_text -> internal_min]} {
-        error "no shortest clock tree path for core_clk in $view"
-      }
-      set first ""
-      foreach pin $partition_pins {
-        set time [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_fast $corner]
-        if {$first eq "" || $time < $first} { set first $time }
-      }
-      dict set earliest_partition $corner [expr {$first + $internal_min * 1e-9}]
-    }
-    dict for {corner first} $earliest_partition {
-      set cap [expr {$first + $span * 1e-9 * $first / [dict get $earliest_partition slow]}]
-      puts [format "Useful skew: core_fast at %s, partitions' earliest register %.3f ns, latest register %.3f ns, capture clocks held to %.3f ns" \
-        $corner [expr {$first * 1e9}] [expr {[dict get $latest core_fast $corner] * 1e9}] [expr {$cap * 1e9}]]
+  # skew read 1.017 ns against 0.6 ns. With USEFUL_SKEW_SPAN set, a delayed core_fast clock also
+  # stays within that span of the partitions' earliest register (partition_skew_caps).
+  if {[dict exists $latest core_fast]} {
+    dict for {corner cap} [partition_skew_caps [dict get $latest core_fast]] {
       if {$cap < [dict get $latest core_fast $corner]} {
         dict set latest core_fast $corner $cap
       }
@@ -222,7 +236,7 @@ proc gated_offsets {inst clock_pin clock arrivals} {
 # estimated, a path may still fail from another launching register, or from the same one by less
 # than estimated: a later pass takes those, and moves a buffer that it placed before further up
 # its branch. Returns the number of clock pins moved.
-proc advance_launch_clocks {slack_limit buffer_delay master prefix} {
+proc advance_launch_clocks {slack_limit buffer_delay master prefix {wanted ""} {label "Launch skew"}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set earliest [dict create]
@@ -235,7 +249,9 @@ proc advance_launch_clocks {slack_limit buffer_delay master prefix} {
       }
     }
   }
-  # Each launching register with the largest shortfall among the paths that it launches.
+  # Each launching register with the largest shortfall among the paths that it launches, unless
+  # the caller gives the registers and their shortfalls (advance_late_clocks).
+  if {$wanted eq ""} {
   set wanted [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
                       -slack_max $slack_limit] {
@@ -249,6 +265,8 @@ proc advance_launch_clocks {slack_limit buffer_delay master prefix} {
       dict set wanted $name [list $clock $need]
     }
   }
+  }
+  set tap_loads [dict create]
   set added 0
   set index 0
   dict for {name entry} $wanted {
@@ -256,7 +274,7 @@ proc advance_launch_clocks {slack_limit buffer_delay master prefix} {
     set clock_pin [get_pins -quiet $name/CLK]
     if {$clock_pin eq ""} continue
     if {![dict exists $earliest $clock]} {
-      puts "Launch skew: $name skipped, no register arrival of $clock"
+      puts "$label: $name skipped, no register arrival of $clock"
       continue
     }
     set now [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] $clock]
@@ -288,15 +306,18 @@ proc advance_launch_clocks {slack_limit buffer_delay master prefix} {
       }
       if {!$room} break
       if {$captured ne "INF" && ($captured - $gain * 1e9) < $slack_limit} break
+      # A tap feeds at most eight new buffers, so that the branch above it keeps its load.
+      if {[dict exists $tap_loads [$net getName]] && [dict get $tap_loads [$net getName]] >= 8} break
       set chosen [list $net $tap_driver $gain]
       if {$gain >= $need} break
     }
     if {$chosen eq ""} {
-      puts "Launch skew: $name keeps its clock: no earlier net of its branch within the limits"
+      puts "$label: $name keeps its clock: no earlier net of its branch within the limits"
       continue
     }
     lassign $chosen tap_net tap_driver gain
     if {$gain <= 0} continue
+    dict incr tap_loads [$tap_net getName]
     lassign [[$tap_driver getInst] getLocation] x y
     # A register that took a buffer in an earlier pass moves that buffer's input up the branch.
     set own [[[$iterm getNet] getFirstOutput] getInst]
@@ -316,10 +337,54 @@ proc advance_launch_clocks {slack_limit buffer_delay master prefix} {
     [$buffer findITerm A] connect $tap_net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "Launch skew: %s takes its clock from %s through %s, %.3f ns earlier by estimate (wanted %.3f ns)" \
-      $name [$tap_net getName] [$buffer getName] [expr {$gain * 1e9}] [expr {$need * 1e9}]]
+    puts [format "%s: %s takes its clock from %s through %s, %.3f ns earlier by estimate (wanted %.3f ns)" \
+      $label $name [$tap_net getName] [$buffer getName] [expr {$gain * 1e9}] [expr {$need * 1e9}]]
     incr added
   }
-  puts "Launch skew: $added buffers ahead of launch clock pins"
+  puts "$label: $added buffers ahead of launch clock pins"
   return $added
+}
+
+# LATE REGISTERS AND THE CORE SKEW TARGET
+# On engine-route-29's routed extraction, u_store.u_pktbuf.g_bank[3].u_bank.read_data[20] and [28]
+# saw core_fast at 5.544 ns at the slow corner, past the 5.1 ns insertion target and 1.35 ns
+# after the partitions' earliest register: placed far from their leaf, they hang behind the tree's
+# wire buffers and a far-pin buffer. Here each core_fast register whose arrival at the slow corner
+# lies after the core skew cap (partition_skew_caps) takes its clock from an earlier net of its
+# own branch through one new buffer, as advance_launch_clocks gives launching registers, with the
+# same limits: never within about a buffer of the earliest register arrival, and never leaving
+# the paths that it captures with less than slack_limit of setup slack. SRAM clock pins keep
+# theirs. Returns the number of clock pins moved.
+proc advance_late_clocks {slack_limit buffer_delay master prefix} {
+  set latencies [::clock_arrival::latencies]
+  if {![dict exists $latencies core_fast]} {
+    return 0
+  }
+  set latest [dict create]
+  dict for {pin corners} [dict get $latencies core_fast] {
+    dict for {corner time} $corners {
+      if {![dict exists $latest $corner] || $time > [dict get $latest $corner]} {
+        dict set latest $corner $time
+      }
+    }
+  }
+  set caps [partition_skew_caps $latest]
+  if {[dict size $caps] == 0} {
+    return 0
+  }
+  set cap [dict get $caps slow]
+  set wanted [dict create]
+  dict for {pin corners} [dict get $latencies core_fast] {
+    set time [dict get $corners slow]
+    if {$time <= $cap} continue
+    set inst [get_cells -of_objects $pin]
+    if {![string match */CLK [get_full_name $pin]] || [string match RM_IHPSG13_* [get_property $inst ref_name]]} continue
+    if {[regexp {lgcp} [get_property $inst ref_name]]} continue
+    dict set wanted [get_full_name $inst] [list core_fast [expr {$time - $cap}]]
+  }
+  puts [format "Late clocks: %d core_fast registers after %.3f ns at the slow corner" [dict size $wanted] [expr {$cap * 1e9}]]
+  if {[dict size $wanted] == 0} {
+    return 0
+  }
+  return [advance_launch_clocks $slack_limit $buffer_delay $master $prefix $wanted "Late clocks"]
 }
