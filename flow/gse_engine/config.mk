@@ -158,6 +158,9 @@ export USEFUL_SKEW_SPAN = 0.55
 # through a sg13g2_buf_16 (flow/scripts/useful_skew.tcl, advance_late_clocks): on engine-route-29's
 # routed extraction two read data registers of the packet buffer's bank 3 saw the clock at
 # 5.544 ns, behind the tree's wire buffers to their far place.
+# The same step then pads the clock nets of registers that come before the partitions' latest
+# register less that span (delay_early_clocks): on that extraction, with the late step, the top's
+# registers went from 3.738-5.544 ns to 3.939-4.755 ns on estimates, worst setup unchanged.
 export LATE_CLOCK_DELAY = 0.15
 # The same round can give each register that launches a path still failing its clock from an
 # earlier net of its own branch (LAUNCH_SKEW_DELAY > 0, flow/scripts/useful_skew.tcl). It is off:

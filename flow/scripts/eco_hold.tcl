@@ -64,6 +64,13 @@ if {$::env(LATE_CLOCK_DELAY) > 0} {
     report_worst_slack -max
     report_clock_latencies "after the late clocks"
   }
+  # Then the registers that come before the window take padding of their own.
+  if {[delay_early_clocks $::env(ECO2_SETUP_MARGIN) sg13g2_buf_16 $::env(CLOCK_PAD_DELAY) eco4_early]} {
+    estimate_parasitics -placement
+    read_corner_spef $spef
+    report_worst_slack -max
+    report_clock_latencies "after the early clocks"
+  }
 }
 # Registers that capture failing setup paths take a later clock (useful_skew.tcl), ahead of the
 # hold repair, which then restores the hold margin at their data pins.

@@ -388,3 +388,119 @@ proc advance_late_clocks {slack_limit buffer_delay master prefix} {
   }
   return [advance_launch_clocks $slack_limit $buffer_delay $master $prefix $wanted "Late clocks"]
 }
+
+# EARLY REGISTERS AND THE CORE SKEW TARGET
+# The first round's balance pads whole branches of the tree, as far as their latest register
+# allows: on engine-route-29's routed extraction it left 636 of the top's registers before its
+# window (4.250 ns at the slow corner), down to 3.74 ns, in branches whose late registers it could
+# not move. Once advance_late_clocks has taken those late registers earlier, each clock net that
+# drives core_fast registers arriving before the partitions' latest register (their core_clk
+# pins' latest arrival plus the longest clock tree path of their timing view) less
+# USEFUL_SKEW_SPAN gets a chain of the given master ahead of those registers, placed at their
+# centre: enough buffers of delay ns (slow corner) to bring the earliest to that floor, never so
+# many that the latest passes the cap of partition_skew_caps, and never more than leave the paths
+# that they launch slack_limit of setup slack. The hold repair that follows restores the hold
+# margin at their data pins. Returns the number of buffers added.
+proc delay_early_clocks {slack_limit master delay prefix} {
+  set block [ord::get_db_block]
+  set span [expr {[info exists ::env(USEFUL_SKEW_SPAN)] ? $::env(USEFUL_SKEW_SPAN) : ""}]
+  set latencies [::clock_arrival::latencies]
+  if {$span eq "" || ![dict exists $latencies core_fast]} {
+    return 0
+  }
+  set latest [dict create]
+  dict for {pin corners} [dict get $latencies core_fast] {
+    dict for {corner time} $corners {
+      if {![dict exists $latest $corner] || $time > [dict get $latest $corner]} {
+        dict set latest $corner $time
+      }
+    }
+  }
+  set caps [partition_skew_caps $latest]
+  if {[dict size $caps] == 0} {
+    return 0
+  }
+  set cap [dict get $caps slow]
+  set view $::env(PARTITION_TIMING)/gse_reasm_slow.lib
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  if {![regexp {pin\("core_clk"\)(.*?)pin\(} $text -> core_clk_text]
+      || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $core_clk_text -> internal_max]} {
+    error "no longest clock tree path for core_clk in $view"
+  }
+  set last ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "gse_reasm"} continue
+    set pin [get_pins [$inst getName]/core_clk]
+    set time [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_fast slow]
+    if {$last eq "" || $time > $last} { set last $time }
+  }
+  set floor [expr {$last + $internal_max * 1e-9 - $span * 1e-9}]
+  puts [format "Early clocks: partitions' latest register %.3f ns, top registers wanted from %.3f ns at the slow corner" \
+    [expr {($last + $internal_max * 1e-9) * 1e9}] [expr {$floor * 1e9}]]
+  # The early registers, by the net that clocks them.
+  set groups [dict create]
+  dict for {pin corners} [dict get $latencies core_fast] {
+    set time [dict get $corners slow]
+    if {$time >= $floor} continue
+    set name [get_full_name $pin]
+    if {![string match */CLK $name] || [string match u_clocks.* $name]} continue
+    set inst [get_cells -of_objects $pin]
+    if {[string match RM_IHPSG13_* [get_property $inst ref_name]] || [regexp {lgcp} [get_property $inst ref_name]]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    dict lappend groups [$net getName] [list $iterm $time [get_property $pin slack_max]]
+  }
+  set added 0
+  set moved 0
+  set index 0
+  dict for {net_name members} $groups {
+    set early_low 1
+    set early_high -1
+    set out_slack ""
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign $member iterm time slack
+      set early_low [expr {min($early_low, $time)}]
+      set early_high [expr {max($early_high, $time)}]
+      if {$slack ne "INF" && ($out_slack eq "" || $slack < $out_slack)} { set out_slack $slack }
+      lassign [[$iterm getInst] getLocation] ix iy
+      set x [expr {$x + $ix}]
+      set y [expr {$y + $iy}]
+    }
+    set wanted [expr {int(ceil(($floor - $early_low) / ($delay * 1e-9) - 1e-6))}]
+    set room [expr {int(floor(($cap - $early_high) / ($delay * 1e-9)))}]
+    set count [expr {min($wanted, $room)}]
+    if {$out_slack ne ""} {
+      set count [expr {min($count, int(floor(($out_slack - $slack_limit) / $delay)))}]
+    }
+    if {$count <= 0} continue
+    set x [expr {int($x / [llength $members])}]
+    set y [expr {int($y / [llength $members])}]
+    set from [$block findNet $net_name]
+    for {set step 0} {$step < $count} {incr step} {
+      while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
+      set to [odb::dbNet_create $block ${prefix}_net_$index]
+      $to setSigType CLOCK
+      [$buffer findITerm A] connect $from
+      [$buffer findITerm X] connect $to
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set from $to
+      incr index
+      incr added
+    }
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $from
+      incr moved
+    }
+  }
+  puts "Early clocks: $moved registers behind $added buffers"
+  return $added
+}
