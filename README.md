@@ -104,14 +104,20 @@ Their records and every other run are in `runs/README.rst`.
   incremental global route (engine-route-23). At the top a last round moves any register clock
   pin over 0.17 ns of slow-corner slew to a tree buffer beside it where one lies within 100 um
   (`flow/scripts/clock_pin_slew.tcl`), delays the clock of each register that captures a failing
-  setup path by up to three buffers, within the latest register arrival of its clock
-  (`flow/scripts/useful_skew.tcl`), and repairs hold alone, with 0.10 ns at the SRAM inputs
+  setup path by up to three buffers, within the latest register arrival of its clock and within
+  0.55 ns of the partitions' earliest register (`flow/scripts/useful_skew.tcl`); ahead of that,
+  registers whose clock arrives more than 0.55 ns after the partitions' earliest register take
+  it from an earlier net of their branch, and clock nets whose registers come more than 0.55 ns
+  before the partitions' latest register take padding of their own, within the setup slack of
+  the paths that they launch (the core skew target of 0.6 ns, counted flat over both levels);
+  and it repairs hold alone, with 0.10 ns at the SRAM inputs
   (`flow/scripts/eco_hold.tcl`). A further step of that round, which takes the launch clock of each
   register on a failing path from an earlier net of its branch, is off at the top (engine-route-26). The finish stage measures the routed layout as the kit's space
   or notch rule does and fills each place that the router left within one net with a rectangle
   of the net's own metal (`flow/scripts/notch_patches.tcl`, `flow/scripts/notch_patches.py`),
   and the GDS is written without dates. In the first round the top's clock tree is balanced once
-  more on the routed extraction (`flow/gse_engine/eco_clock.tcl`), SRAM constant inputs get tie
+  more on the routed extraction (`flow/gse_engine/eco_clock.tcl`; registers that a net's later
+  branches would keep early take a padding chain of their own), SRAM constant inputs get tie
   cells beside their pins, SRAM inputs that are far from their driver or slow get a buffer beside
   the pin, and delay cells on paths with less than 0.5 ns of setup slack go before the hold
   repair puts back what hold needs. At the top the clock muxes' gates take their clock without
