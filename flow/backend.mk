@@ -10,7 +10,7 @@ endif
 include flow/stages.mk
 .DEFAULT_GOAL := final
 
-.PHONY: cts global_route route eco final views final_picture handoff_sdc
+.PHONY: cts global_route route eco final views final_picture handoff_sdc trial
 
 cts: $(BUILD)/7_cts.odb
 global_route: $(BUILD)/8_global_route.odb
@@ -290,3 +290,11 @@ $(BUILD)/reports/final.png: $(BUILD)/final.odb $(SCRIPTS)/picture.tcl $(SCRIPTS)
 	convert $(BUILD)/reports/final_full.png -resize 640x -colors 32 PNG8:$@
 
 final_picture: $(BUILD)/reports/final.png
+
+# TRIALS
+# A script of flow/trials on a stage's database, with this level's settings; it writes its log
+# and, where it reads an extraction, that file's corner copies beside it, and no database
+# (make -f flow/backend.mk LEVEL=... BUILD=... TRIAL=flow/trials/NAME.tcl trial).
+trial:
+	@mkdir -p $(BUILD)/logs
+	$(OPENROAD) $(TRIAL) 2>&1 | tee $(BUILD)/logs/trial_$(notdir $(basename $(TRIAL))).log

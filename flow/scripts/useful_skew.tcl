@@ -341,7 +341,7 @@ proc advance_launch_clocks {slack_limit buffer_delay master prefix {wanted ""} {
       $label $name [$tap_net getName] [$buffer getName] [expr {$gain * 1e9}] [expr {$need * 1e9}]]
     incr added
   }
-  puts "$label: $added buffers ahead of launch clock pins"
+  puts "$label: $added clock pins moved to an earlier net"
   return $added
 }
 
