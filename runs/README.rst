@@ -65,7 +65,7 @@ engine-route-25  gse_engine  89701ed  routed, ECO 4, GDS  -0.2499   -0.3396   -0
 engine-route-26  gse_engine  89701ed  routed, ECO 4, GDS  -0.916    -29.21    +0.045     0         not run     not read
 engine-route-27  gse_engine  956743d  global route        -2.270    -261.6    +0.041     0         not routed  not read
 engine-route-28  gse_engine  0737dff  ECO 1 (trial)       -1.15     -18.09    -0.52      0         not run     not read
-engine-route-29  gse_engine  dace463  global route        -0.299    -5.544    +0.023     0         not routed  not read
+engine-route-29  gse_engine  dace463  ECO 1 (stopped)     -0.86     -15.94    -0.01      0         not run     not read
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -211,8 +211,12 @@ rose to 7.36 ns on the routed extraction, and the trial was rejected (25437ae). 
 first ECO round's at its start, on the routed extraction (``engine-route-28.rst``).
 engine-route-29 took the same placement through the tree stage with the cells of paths under
 1.0 ns of setup slack held during its legalization (``TREE_HOLD_SLACK``, 14 threads): global route
-passes at -0.299 ns with engine-route-27's tree latency; its figures are that stage's
-(``engine-route-29.rst``).
+passes at -0.299 ns with engine-route-27's tree latency. Detailed routing ended clean; the first
+ECO round repaired setup on its estimates, and its routing stalled in one worker of the router's
+guide-tiles pass for over 100 minutes and was stopped. Its figures are that round's at its start,
+on the routed extraction (``engine-route-29.rst``).
+``skew-trial-01.rst`` records the last ECO round's core skew steps (1814654) tried on
+engine-route-29's routed database.
 ``handoff-01.rst`` records the views of every mode and the flat hand-off constraints, tried on the
 partition's synthesized netlist, and their load check failing on a bad input.
 ``notch-01.rst`` records the finish stage's notch patches, found on each routed layout

@@ -69,7 +69,15 @@ partition's netlist synthesizes equal to the one laid out.
   routed extraction, against the 5.1 ns insertion limit, and 25437ae reverts it. Holding only
   the 2,193 cells of paths under 1.0 ns of setup slack (dace463, engine-route-29) keeps the
   tree's latency (4.88 ns latest at global route) and passes global route at -0.299 ns setup and
-  +0.023 ns hold. No top of the head's RTL is routed through the ECO or signed off.
+  +0.023 ns hold. That layout routed clean (no violation, 14 threads); its first ECO round read
+  -0.86 ns on the routed extraction and repaired setup to +0.011 ns on its estimates, but the
+  round's routing stalled in one worker of the router's guide-tiles pass for over 100 minutes
+  and was stopped (`runs/engine-route-29.rst`). On that routed database the top's core
+  registers spanned 3.738 to 5.544 ns at the slow corner (the packet buffer's read data
+  registers latest, past the 5.1 ns insertion target); the last ECO round's core skew steps
+  (e39dc4d, `runs/skew-trial-01.rst`) bring them to 3.939 to 4.755 ns on estimates with worst
+  setup unchanged, not yet on a routed layout. No top of the head's RTL is routed through the
+  ECO or signed off.
 - **Own checks** on engine-route-25 with reasm-route-13 (flat-17, idle-power-10, xcheck-12,
   scan-sim-12):
   targets pass (utilization at the floorplan 52.2% in the partition and 52.4% in the top's own
@@ -80,7 +88,7 @@ partition's netlist synthesizes equal to the one laid out.
   core skew, 1.017 ns slow against 0.6 ns (insertion 4.916 ns, within 5.1 ns); idle power is 8.7%
   of the workload's (24.89 of 286.01 mW); the four-state check passes; the scan shift simulation
   passes (all 20 chains intact, 4,102 shift cycles).
-- **CI** on 0737dff (`.ci/run` on a clean clone, empty HOME, 42 minutes): passes; the bench 16
+- **CI** on 7af5951 (`.ci/run` on a clean clone, empty HOME, 48 minutes): passes; the bench 16
   of 16 (partition) and 21 of 21 (top), coverage and mutants at both levels (top 30 of 30 and
   20 of 20, partition 27 of 30 and 15 of 20), the partition's flow through global placement and
   the early checks. The later commits change backend scripts, which CI does not run, and
@@ -138,12 +146,12 @@ Their records and every other run are in `runs/README.rst`.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Carried throughput, mode W | 12,000 Mb/s | 12,367 Mb/s, every PDU delivered | bench `workload_w`, CI on 0737dff |
-| Carried throughput, mode N | 6,000 Mb/s | 6,396 Mb/s, every PDU delivered; 7,274-byte frames of 80-byte PDUs on all four partitions at once carried whole | bench `workload_n`, CI on 0737dff |
-| Switch W to N to W mid-stream | no packet lost or corrupted | passes | bench `switch`, CI on 0737dff |
-| Header to context decision | 6 core cycles | 5 cycles, RTL assertion on every lookup | bench, CI on 0737dff |
-| CRC-32 update of a 64-bit word | 1 cycle | one-cycle unit, RTL assertion against a byte-serial reference | bench, CI on 0737dff |
-| Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.3% | reasm-route-13's sign-off run (partition); CI on 0737dff (top) |
+| Carried throughput, mode W | 12,000 Mb/s | 12,367 Mb/s, every PDU delivered | bench `workload_w`, CI on 7af5951 |
+| Carried throughput, mode N | 6,000 Mb/s | 6,396 Mb/s, every PDU delivered; 7,274-byte frames of 80-byte PDUs on all four partitions at once carried whole | bench `workload_n`, CI on 7af5951 |
+| Switch W to N to W mid-stream | no packet lost or corrupted | passes | bench `switch`, CI on 7af5951 |
+| Header to context decision | 6 core cycles | 5 cycles, RTL assertion on every lookup | bench, CI on 7af5951 |
+| CRC-32 update of a 64-bit word | 1 cycle | one-cycle unit, RTL assertion against a byte-serial reference | bench, CI on 7af5951 |
+| Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.3% | reasm-route-13's sign-off run (partition); CI on 7af5951 (top) |
 | Setup, slow corner with OCV, all modes | 0 ns | partition met, +0.3302 ns (reasm-route-13); top **missed**, -0.2499 ns in func_w (engine-route-25, RTL before d18a40c; flow, sign-off and flat timing agree); the head's top at global route -0.299 ns (engine-route-29) | reasm-route-13's and engine-route-25's sign-off runs; flat-17 |
 | Hold, all corners and modes | 0 ns | partition met, +0.0733 ns (reasm-route-13); top **missed**, -0.252 ns flat in shift at the slow corner inside `u_reasm1` (engine-route-25; sign-off, timing the partitions by their views, reads +0.042 ns) | reasm-route-13's sign-off run; flat-17 |
 | Static IR drop per rail | 1.5% a level | partition 0.035% (VDD), 0.034% (VSS) (reasm-route-13); top 0.135% (VDD), 0.102% (VSS) (engine-route-25) | reasm-route-13's and engine-route-25's sign-off runs |
