@@ -66,6 +66,7 @@ engine-route-26  gse_engine  89701ed  routed, ECO 4, GDS  -0.916    -29.21    +0
 engine-route-27  gse_engine  956743d  global route        -2.270    -261.6    +0.041     0         not routed  not read
 engine-route-28  gse_engine  0737dff  ECO 1 (trial)       -1.15     -18.09    -0.52      0         not run     not read
 engine-route-29  gse_engine  dace463  ECO 1 (stopped)     -0.86     -15.94    -0.01      0         not run     not read
+engine-route-30  gse_engine  1814654  global route        -0.299    -5.544    +0.023     0         not routed  not read
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -215,6 +216,9 @@ passes at -0.299 ns with engine-route-27's tree latency. Detailed routing ended 
 ECO round repaired setup on its estimates, and its routing stalled in one worker of the router's
 guide-tiles pass for over 100 minutes and was stopped. Its figures are that round's at its start,
 on the routed extraction (``engine-route-29.rst``).
+engine-route-30 is the head's flow rebuilt from an empty folder at 10 threads: the partition
+equal byte for byte to reasm-route-13's, the top's tree and global route equal in every figure
+to engine-route-29's at 14 threads (``engine-route-30.rst``).
 ``skew-trial-01.rst`` records the last ECO round's core skew steps (1814654) tried on
 engine-route-29's routed database.
 ``handoff-01.rst`` records the views of every mode and the flat hand-off constraints, tried on the
