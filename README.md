@@ -72,7 +72,9 @@ partition's netlist synthesizes equal to the one laid out.
   +0.023 ns hold. That layout routed clean (no violation, 14 threads); its first ECO round read
   -0.86 ns on the routed extraction and repaired setup to +0.011 ns on its estimates, but the
   round's routing stalled in one worker of the router's guide-tiles pass for over 100 minutes
-  and was stopped (`runs/engine-route-29.rst`). On that routed database the top's core
+  and was stopped (`runs/engine-route-29.rst`). The head's flow rebuilt from an empty folder at
+  10 threads gives the same partition byte for byte and the same tree and global route figures
+  (engine-route-30, `runs/engine-route-30.rst`). On that routed database the top's core
   registers spanned 3.738 to 5.544 ns at the slow corner (the packet buffer's read data
   registers latest, past the 5.1 ns insertion target); the last ECO round's core skew steps
   (e39dc4d, `runs/skew-trial-01.rst`) bring them to 3.939 to 4.755 ns on estimates with worst
