@@ -67,6 +67,11 @@ global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/${ta
 
 # DETAILED ROUTE, ANTENNAS AND FILL
 set violations $::env(BUILD)/reports/${tag}_drc.rpt
+# With ECO_DRT_FIRST_ITERS set, a first call stops after that many of the router's passes and a
+# second call goes on from its wires with a schedule of its own.
+if {[info exists ::env(ECO_DRT_FIRST_ITERS)] && $::env(ECO_DRT_FIRST_ITERS) ne ""} {
+  detailed_route -output_drc $violations -verbose 1 -droute_end_iter $::env(ECO_DRT_FIRST_ITERS)
+}
 detailed_route -output_drc $violations -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
