@@ -219,6 +219,8 @@ on the routed extraction (``engine-route-29.rst``).
 engine-route-30 is the head's flow rebuilt from an empty folder at 10 threads: the partition
 equal byte for byte to reasm-route-13's, the top's tree and global route equal in every figure
 to engine-route-29's at 14 threads (``engine-route-30.rst``).
+``drt-trial-01.rst`` records engine-route-29's first ECO routing session again with the router's
+passes split in two calls (e71c1c2), unfinished.
 ``skew-trial-01.rst`` records the last ECO round's core skew steps (1814654) tried on
 engine-route-29's routed database.
 ``handoff-01.rst`` records the views of every mode and the flat hand-off constraints, tried on the
