@@ -192,3 +192,8 @@ export GRT_SETUP_LIMIT = 0.5
 
 # DETAILED ROUTE
 export ROUTE_END_ITER = 12
+
+# Each ECO round's routing in two calls: engine-route-29's first round, in one call at 14 threads,
+# spent over 100 minutes in one worker of the router's fifth pass (56 violations left); with the
+# first five passes in a call of their own (drt-trial-01, 10 threads) that pass took minutes.
+export ECO_DRT_FIRST_ITERS = 5
