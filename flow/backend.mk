@@ -83,6 +83,10 @@ export ROUTE_END_ITER ?= 64
 # from their wires in a second call with a schedule of its own (eco_route.tcl); empty, one call.
 # The rounds' stamps name it only where it is set, so that a level without it keeps its stamps.
 export ECO_DRT_FIRST_ITERS ?=
+# ECO_DRT_CLEAR_MARGIN = M (um), with ECO_DRT_FIRST_ITERS: a call that leaves violations is
+# followed, up to three times, by one in which the wires of every signal net with a pin within M
+# of a violation are taken out first (eco_route.tcl); empty, the second call above.
+export ECO_DRT_CLEAR_MARGIN ?=
 
 $(BUILD)/route.stamp: FORCE
 	$(call stamp,$(SCRIPTS)/route.tcl,FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_MARGIN ROUTE_END_ITER)
@@ -168,7 +172,7 @@ export FINISH_INPUT = 9_route.odb
 endif
 
 $(BUILD)/eco.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/eco_clock.tcl) $(SCRIPTS)/trim_delay_chains.tcl $(SCRIPTS)/macro_pins.tcl $(SCRIPTS)/hold_cells.tcl $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE) constraints/$(LEVEL)/shift.sdc,REPAIR_DONT_USE ECO_SETUP_MARGIN SETUP_REPAIR_ARGS ECO_HOLD_MARGIN ECO_CAP_MARGIN ECO_SLEW_MARGIN CLOCK_PAD_DELAY CLOCK_BALANCE_SKEW TIE_MACRO_DISTANCE MACRO_INPUT_DISTANCE MACRO_INPUT_SLEW SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN $(if $(ECO_DRT_FIRST_ITERS),ECO_DRT_FIRST_ITERS) GRT_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+	$(call stamp,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/eco_clock.tcl) $(SCRIPTS)/trim_delay_chains.tcl $(SCRIPTS)/macro_pins.tcl $(SCRIPTS)/hold_cells.tcl $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE) constraints/$(LEVEL)/shift.sdc,REPAIR_DONT_USE ECO_SETUP_MARGIN SETUP_REPAIR_ARGS ECO_HOLD_MARGIN ECO_CAP_MARGIN ECO_SLEW_MARGIN CLOCK_PAD_DELAY CLOCK_BALANCE_SKEW TIE_MACRO_DISTANCE MACRO_INPUT_DISTANCE MACRO_INPUT_SLEW SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN $(if $(ECO_DRT_FIRST_ITERS),ECO_DRT_FIRST_ITERS) $(if $(ECO_DRT_CLEAR_MARGIN),ECO_DRT_CLEAR_MARGIN) GRT_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
 # Two sessions: the functional repair, then the shift mode's hold repair and the routing.
 $(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(BUILD)/eco.stamp
@@ -179,7 +183,7 @@ $(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(BUILD)/eco.stamp
 	@test -f $@
 
 $(BUILD)/eco2.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/eco2.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/slow_drivers.tcl constraints/$(LEVEL)/shift.sdc $(SCRIPTS)/macro_pins.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/rebuffer_chains.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE),REPAIR_DONT_USE ECO2_SETUP_REPAIR_ARGS ECO2_SETUP_MARGIN ECO2_HOLD_MARGIN MACRO_INPUT_DISTANCE MACRO_INPUT_SLEW ECO2_MAX_SLEW ECO2_SLEW_MARGIN ECO_CAP_MARGIN SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN $(if $(ECO_DRT_FIRST_ITERS),ECO_DRT_FIRST_ITERS) SLOW_DRIVER_ROUNDS SLOW_DRIVER_SLEW)
+	$(call stamp,$(SCRIPTS)/eco2.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/slow_drivers.tcl constraints/$(LEVEL)/shift.sdc $(SCRIPTS)/macro_pins.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/rebuffer_chains.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE),REPAIR_DONT_USE ECO2_SETUP_REPAIR_ARGS ECO2_SETUP_MARGIN ECO2_HOLD_MARGIN MACRO_INPUT_DISTANCE MACRO_INPUT_SLEW ECO2_MAX_SLEW ECO2_SLEW_MARGIN ECO_CAP_MARGIN SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN $(if $(ECO_DRT_FIRST_ITERS),ECO_DRT_FIRST_ITERS) $(if $(ECO_DRT_CLEAR_MARGIN),ECO_DRT_CLEAR_MARGIN) SLOW_DRIVER_ROUNDS SLOW_DRIVER_SLEW)
 
 # Each later round in two sessions too: the functional repair, then the shift mode's hold repair
 # and the routing.
@@ -191,7 +195,7 @@ $(BUILD)/11_eco2.odb: $(BUILD)/10_eco.odb $(BUILD)/eco2.stamp
 	@test -f $@
 
 $(BUILD)/eco3.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/eco2.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/slow_drivers.tcl constraints/$(LEVEL)/shift.sdc $(SCRIPTS)/macro_pins.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/rebuffer_chains.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE),REPAIR_DONT_USE ECO2_SETUP_REPAIR_ARGS ECO2_SETUP_MARGIN ECO2_HOLD_MARGIN MACRO_INPUT_DISTANCE MACRO_INPUT_SLEW ECO2_MAX_SLEW ECO2_SLEW_MARGIN ECO_CAP_MARGIN SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN $(if $(ECO_DRT_FIRST_ITERS),ECO_DRT_FIRST_ITERS) SLOW_DRIVER_ROUNDS SLOW_DRIVER_SLEW)
+	$(call stamp,$(SCRIPTS)/eco2.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/slow_drivers.tcl constraints/$(LEVEL)/shift.sdc $(SCRIPTS)/macro_pins.tcl $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/rebuffer_chains.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SDC_FILE),REPAIR_DONT_USE ECO2_SETUP_REPAIR_ARGS ECO2_SETUP_MARGIN ECO2_HOLD_MARGIN MACRO_INPUT_DISTANCE MACRO_INPUT_SLEW ECO2_MAX_SLEW ECO2_SLEW_MARGIN ECO_CAP_MARGIN SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN $(if $(ECO_DRT_FIRST_ITERS),ECO_DRT_FIRST_ITERS) $(if $(ECO_DRT_CLEAR_MARGIN),ECO_DRT_CLEAR_MARGIN) SLOW_DRIVER_ROUNDS SLOW_DRIVER_SLEW)
 
 $(BUILD)/12_eco3.odb: $(BUILD)/11_eco2.odb $(BUILD)/eco3.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -201,7 +205,7 @@ $(BUILD)/12_eco3.odb: $(BUILD)/11_eco2.odb $(BUILD)/eco3.stamp
 	@test -f $@
 
 $(BUILD)/eco4.stamp: FORCE
-	$(call stamp,$(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/eco_route.tcl constraints/$(LEVEL)/shift.sdc $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/scan_pin_balance.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/clock_pin_slew.tcl $(SCRIPTS)/useful_skew.tcl $(SDC_FILE),REPAIR_DONT_USE ECO4_INPUT ECO2_SETUP_MARGIN ECO4_HOLD_MARGIN SRAM_HOLD_MARGIN CLOCK_PIN_SLEW CLOCK_PIN_DISTANCE USEFUL_SKEW_STEPS USEFUL_SKEW_SPAN LATE_CLOCK_DELAY CLOCK_PAD_DELAY LAUNCH_SKEW_DELAY SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN $(if $(ECO_DRT_FIRST_ITERS),ECO_DRT_FIRST_ITERS))
+	$(call stamp,$(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/eco_route.tcl constraints/$(LEVEL)/shift.sdc $(SCRIPTS)/load.tcl $(wildcard $(LEVEL_SCRIPTS)/flow_constraints.tcl $(LEVEL_SCRIPTS)/scan_pin_balance.tcl) $(SCRIPTS)/via_resistance.tcl $(SCRIPTS)/corner_rc.tcl $(SCRIPTS)/clock_report.tcl $(SCRIPTS)/clock_pin_slew.tcl $(SCRIPTS)/useful_skew.tcl $(SDC_FILE),REPAIR_DONT_USE ECO4_INPUT ECO2_SETUP_MARGIN ECO4_HOLD_MARGIN SRAM_HOLD_MARGIN CLOCK_PIN_SLEW CLOCK_PIN_DISTANCE USEFUL_SKEW_STEPS USEFUL_SKEW_SPAN LATE_CLOCK_DELAY CLOCK_PAD_DELAY LAUNCH_SKEW_DELAY SHIFT_HOLD_MARGIN FILL_CELLS ANTENNA_MARGIN $(if $(ECO_DRT_FIRST_ITERS),ECO_DRT_FIRST_ITERS) $(if $(ECO_DRT_CLEAR_MARGIN),ECO_DRT_CLEAR_MARGIN))
 
 $(BUILD)/13_eco4.odb: $(BUILD)/$(ECO4_INPUT) $(BUILD)/eco4.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports

@@ -67,16 +67,70 @@ global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/${ta
 
 # DETAILED ROUTE, ANTENNAS AND FILL
 set violations $::env(BUILD)/reports/${tag}_drc.rpt
-# With ECO_DRT_FIRST_ITERS set, a first call stops after that many of the router's passes and a
-# second call goes on from its wires with a schedule of its own.
-if {[info exists ::env(ECO_DRT_FIRST_ITERS)] && $::env(ECO_DRT_FIRST_ITERS) ne ""} {
-  detailed_route -output_drc $violations -verbose 1 -droute_end_iter $::env(ECO_DRT_FIRST_ITERS)
+# With ECO_DRT_FIRST_ITERS set, each call of the router stops after that many passes. With
+# ECO_DRT_CLEAR_MARGIN (um) set as well, a call that leaves violations is followed, up to three
+# times, by one in which the wires of every signal net with a pin within that margin of a
+# violation are taken out first; without it, a second call goes on from the first call's wires
+# with the router's own schedule.
+proc eco_clear_violations {report margin_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set margin [expr {int($margin_um * $dbu)}]
+  set boxes {}
+  set f [open $report]
+  foreach line [split [read $f] "\n"] {
+    if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [expr {int($x0 * $dbu) - $margin}] [expr {int($y0 * $dbu) - $margin}] \
+                          [expr {int($x1 * $dbu) + $margin}] [expr {int($y1 * $dbu) + $margin}]]
+    }
+  }
+  close $f
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set b [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} continue
+      foreach it [$inst getITerms] {
+        set net [$it getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        dict set nets [$net getName] $net
+      }
+      break
+    }
+  }
+  set cleared 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "Violations cleared: [llength $boxes] markers, wires of $cleared nets taken out"
+  return [llength $boxes]
 }
-detailed_route -output_drc $violations -verbose 1
+proc eco_detailed_route {violations} {
+  if {![info exists ::env(ECO_DRT_FIRST_ITERS)] || $::env(ECO_DRT_FIRST_ITERS) eq ""} {
+    detailed_route -output_drc $violations -verbose 1
+    return
+  }
+  detailed_route -output_drc $violations -verbose 1 -droute_end_iter $::env(ECO_DRT_FIRST_ITERS)
+  if {![info exists ::env(ECO_DRT_CLEAR_MARGIN)] || $::env(ECO_DRT_CLEAR_MARGIN) eq ""} {
+    detailed_route -output_drc $violations -verbose 1
+    return
+  }
+  for {set try 0} {$try < 3} {incr try} {
+    if {[eco_clear_violations $violations $::env(ECO_DRT_CLEAR_MARGIN)] == 0} break
+    detailed_route -output_drc $violations -verbose 1 -droute_end_iter $::env(ECO_DRT_FIRST_ITERS)
+  }
+}
+eco_detailed_route $violations
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_route -output_drc $violations -verbose 1
+  eco_detailed_route $violations
   incr rounds
 }
 check_antennas -report_file $::env(BUILD)/reports/${tag}_antennas.txt
