@@ -67,6 +67,7 @@ engine-route-27  gse_engine  956743d  global route        -2.270    -261.6    +0
 engine-route-28  gse_engine  0737dff  ECO 1 (trial)       -1.15     -18.09    -0.52      0         not run     not read
 engine-route-29  gse_engine  dace463  ECO 1 (stopped)     -0.86     -15.94    -0.01      0         not run     not read
 engine-route-30  gse_engine  1814654  global route        -0.299    -5.544    +0.023     0         not routed  not read
+engine-route-31  gse_engine  3db8787  ECO 1 (stopped)     -0.86     -15.94    -0.01      0         33 router   not read
 ===============  ==========  =======  ==================  ========  ========  =========  ========  ==========  ============
 
 engine-01 failed in detailed placement first; its figures are from the same netlist placed after
@@ -221,6 +222,11 @@ equal byte for byte to reasm-route-13's, the top's tree and global route equal i
 to engine-route-29's at 14 threads (``engine-route-30.rst``).
 ``drt-trial-01.rst`` records engine-route-29's first ECO routing session again with the router's
 passes split in two calls (e71c1c2), unfinished.
+engine-route-31 is a new machine's build of 3db8787 from an empty folder at 10 threads: the
+partition with reasm-route-13's figures and SIGNOFF PASS (29 checks), the top equal to
+engine-route-29 through the first ECO round's repair; that round's routing in two calls left 33
+violations in two dense spots and its antenna reroute stalled in the guide-tiles pass. Its
+figures are that round's at its start (``engine-route-31.rst``).
 ``skew-trial-01.rst`` records the last ECO round's core skew steps (1814654) tried on
 engine-route-29's routed database.
 ``handoff-01.rst`` records the views of every mode and the flat hand-off constraints, tried on the

@@ -18,133 +18,102 @@ edge. The routed partition of reasm-route-13 is in `runs/reasm-route-13_final.pn
 
 ## Status
 
-**The head's design is not signed off.** The partition is (reasm-route-13, SIGNOFF PASS at the
-head's partition RTL, made again from an empty folder on a new machine with the same figures).
-The head's top, whose re-encapsulator takes its packet queue by pointers (d18a40c), has no
-recorded layout past global route (engine-route-27 to -29, below); the last routed top, engine-route-25, is of
-the RTL before that change and ends in SIGNOFF FAIL on setup slack alone, with the own flat
-checks failing shift hold inside the partitions and core skew. `tb/pending` lists every open
-item.
+**The head's design is not signed off.** The partition is; the head's top is not laid out.
 
-The RTL holds the four repairs of `runs/repairs-01.rst`, each with its case in the bench: a route
-decision taken one cycle before its descriptor's beat 0 is no longer applied to it, mode N carries
-7,274-byte carrier frames at the rated load, an APB reset during a core-side field transfer no
-longer writes a cleared value into a core field, and the input FIFO cuts a frame that outruns
-the parser instead of overwriting unread entries (specification, Router interface, Frame bursts,
-Resets and Cut frames). With them came SRAM read ports held to 0.064 pF in every mode's
-constraints, timing views with the arcs of every mode, and hand-off constraints written flat
-(`runs/handoff-01.rst`). Since engine-route-25's layout the top's RTL has changed once: the
-packet queue's two entries are named by read and write pointers (d18a40c), so that the cutter's
-late pop, which ended engine-route-25's worst path, reaches three flops and no entry; the
-partition's netlist synthesizes equal to the one laid out.
+- **Partition** (reasm-route-13, `runs/reasm-route-13.rst`), of the head's partition RTL:
+  whole `signoff run` with `--record` ends in **SIGNOFF PASS**, 28 checks, at d799f6a and at
+  1ff878f (their RTL differs in comments only): setup +0.3302 ns and hold +0.0733 ns in every
+  mode and corner, power 43.54 mW, IR drop 0.035% (VDD) and 0.034% (VSS), DRC, LVS, antenna,
+  crossings, equivalence, the bench on the final netlist (16 of 16), coverage and mutants. The
+  head's flow rebuilds it from an empty folder with the same figures, and its whole `signoff
+  run` at 3db8787 on that build ends in SIGNOFF PASS again, 29 checks (engine-route-31).
+- **Top at the head** (RTL with the packet queue by pointers, d18a40c): not laid out.
+  engine-route-31 (`runs/engine-route-31.rst`), a new machine's build of 3db8787 from an empty
+  folder, passes global route at -0.299 ns setup and +0.023 ns hold and routes clean, and stops
+  in the first ECO round's routing: the router leaves 33 violations in two spots where standard
+  cells fill about 90% of the area, then stalls in its guide-tiles pass, as engine-route-29 did
+  at the same step. No layout of the head's top has ECO rounds, GDS or sign-off.
+- **Last finished top layout**: engine-route-25 (`runs/engine-route-25.rst`), a build of
+  cb33a8d, whose top RTL predates d18a40c. Its whole `signoff run` with `--record` at 89701ed
+  ends in **SIGNOFF FAIL** on `slack` alone: func_w setup -0.2499 ns at the slow corner, from
+  `u_reencap.cut_state_q[1]` into the packet queue; 29 checks pass, hold +0.042 ns. The own flat
+  checks on it (flat-17) fail shift hold, -0.252 ns inside `u_reasm1`, since each partition's
+  `core_clk` pin sees `scan_clk` 0.12 to 0.51 ns after its `scan_clk` pin, and core skew,
+  1.017 ns against 0.6 ns.
+- **Not yet measured on a layout of the head's top**: the crossings check on the APB field
+  channel's stated reason, the electrical check on the SRAMs' `A_DOUT` pins against 0.064 pF,
+  and the top's flat hand-off constraints and views of every mode (the partition's are written
+  and load alone on reasm-route-13, `runs/handoff-01.rst`).
+- **CI** (`.ci/run` on a clean clone of main, empty HOME) passed at the landing of 3db8787 in
+  54 minutes: the bench 16 of 16 (partition) and 21 of 21 (top), coverage and mutants at both
+  levels, the partition's flow through global placement and the early checks.
 
-- **Partition** (reasm-route-13, `runs/reasm-route-13.rst`): 51,480 synthesized cells on an
-  outline derived from the repaired netlists (partition 1263.36 x 1988.28 um, 52.2% at the
-  floorplan), three ECO rounds, GDS and flat hand-off SDCs. Its whole `signoff run` with
-  `--record` ends in **SIGNOFF PASS**, 28 checks, at d799f6a and again at 1ff878f, whose RTL
-  differs in comments only: setup +0.3302 ns and hold +0.0733 ns in every mode and corner, power
-  43.54 mW, IR drop 0.035% (VDD) and 0.034% (VSS), DRC, LVS, antenna, crossings, equivalence, the
-  bench on the final netlist (16 of 16), gate-level simulation, coverage and mutants. Its timing
-  views are written with the clocks propagated (cb33a8d), so that each arc carries the
-  partition's own clock insertion (`core_clk` to `egr_req_length[4]` 2.89 ns at the slow corner).
-- **Top** (engine-route-25, `runs/engine-route-25.rst`): the same build's top, from its tree
-  stage on those views, through four ECO rounds to GDS and views. Its whole `signoff run` with
-  `--record` at 89701ed ends in **SIGNOFF FAIL**: 29 checks pass (among them DRC, LVS, antenna,
-  clocks, electrical, power 264.57 mW, IR drop 0.135% on VDD and 0.102% on VSS, equivalence,
-  crossings, the bench 21 of 21, gate-level simulation, the RTL comparison, mutants and levels),
-  and `slack` fails: func_w setup -0.2499 ns at the slow corner (4 of 25,664 endpoints, 0.340 ns
-  in all), from `u_reencap.cut_state_q[1]` to `_83466_` (`u_reencap.cut_header[7]`), a path
-  across the re-encapsulator whose capture clock the last round had already delayed as far as the
-  latest register arrival allows. Hold in sign-off is +0.042 ns. The flow's, sign-off's and the
-  flat setup figures now agree. A trial that moved the launch clocks of that path earlier
-  (engine-route-26) routed at -0.916 ns, since the shift session's hold repair then delayed a
-  shared input.
-- **Top at the head** (engine-route-27 and -28, `runs/engine-route-27.rst`,
-  `runs/engine-route-28.rst`): a new machine's build at 956743d. Placement reads -0.246 ns (an
-  SRAM read of the packet buffer; no packet-queue path among the worst). Global route stops on
-  its -0.5 ns limit at -2.270 ns: the tree stage's legalization of its 1,298 padding buffers
-  moved the event counters' incrementer cells by up to 170 um, and their path fell from
-  +0.929 ns to -2.270 ns. Holding the logic in place during that legalization (0737dff) passed
-  global route at -0.227 ns, but the top registers' clock latency then reached 7.36 ns on the
-  routed extraction, against the 5.1 ns insertion limit, and 25437ae reverts it. Holding only
-  the 2,193 cells of paths under 1.0 ns of setup slack (dace463, engine-route-29) keeps the
-  tree's latency (4.88 ns latest at global route) and passes global route at -0.299 ns setup and
-  +0.023 ns hold. That layout routed clean (no violation, 14 threads); its first ECO round read
-  -0.86 ns on the routed extraction and repaired setup to +0.011 ns on its estimates, but the
-  round's routing stalled in one worker of the router's guide-tiles pass for over 100 minutes
-  and was stopped (`runs/engine-route-29.rst`). The head's flow rebuilt from an empty folder at
-  10 threads gives the same partition byte for byte and the same tree and global route figures
-  (engine-route-30, `runs/engine-route-30.rst`). On that routed database the top's core
-  registers spanned 3.738 to 5.544 ns at the slow corner (the packet buffer's read data
-  registers latest, past the 5.1 ns insertion target); the last ECO round's core skew steps
-  (e39dc4d, `runs/skew-trial-01.rst`) bring them to 3.939 to 4.755 ns on estimates with worst
-  setup unchanged, not yet on a routed layout. No top of the head's RTL is routed through the
-  ECO or signed off.
-- **Own checks** on engine-route-25 with reasm-route-13 (flat-17, idle-power-10, xcheck-12,
-  scan-sim-12):
-  targets pass (utilization at the floorplan 52.2% in the partition and 52.4% in the top's own
-  area; channels 24.96 um); flat timing fails func_w setup as above and shift hold, -0.252 ns at
-  the slow corner inside `u_reasm1` (carrier side to core side), because on the routed layout
-  each partition's `core_clk` pin sees scan_clk 0.12 to 0.51 ns after its `scan_clk` pin at the
-  slow corner, while the partition's constraints take both at one time; the flat clock tree fails
-  core skew, 1.017 ns slow against 0.6 ns (insertion 4.916 ns, within 5.1 ns); idle power is 8.7%
-  of the workload's (24.89 of 286.01 mW); the four-state check passes; the scan shift simulation
-  passes (all 20 chains intact, 4,102 shift cycles).
-- **CI** on 7af5951 (`.ci/run` on a clean clone, empty HOME, 48 minutes): passes; the bench 16
-  of 16 (partition) and 21 of 21 (top), coverage and mutants at both levels (top 30 of 30 and
-  20 of 20, partition 27 of 30 and 15 of 20), the partition's flow through global placement and
-  the early checks. The later commits change backend scripts, which CI does not run, and
-  records.
+`tb/pending` lists every open item, and the table below every target with its figure.
 
-Earlier layouts, of the RTL before the repairs (ad79ee3 and older), were signed off at both
-levels: reasm-route-11 and engine-route-21 end in SIGNOFF PASS in whole `signoff run`s, with every
-own check passing (setup +0.0882 ns and hold +0.0689 ns at the top, flat core skew 0.519 ns).
-Their records and every other run are in `runs/README.rst`.
+The RTL holds four repairs, each with a bench case that fails on ad79ee3's RTL and passes at the
+head (`runs/repairs-01.rst`): a route decision taken before its descriptor's beat 0 is ignored
+(`backpressure`); mode N carries 7,274-byte carrier frames of 80-byte PDUs at the rated load on
+all four partitions (`workload_n`); an APB reset during a core-side field transfer abandons it
+(`reset_alone`); a word that finds the input FIFO full is not written, and neither is the rest
+of its frame (`errors`). Every mode's SDC at both levels holds the SRAMs' `A_DOUT` pins to
+0.064 pF, and `make handoff` writes views with the arcs of every mode and each mode's
+constraints flat on the final layout.
 
-- **Flow.** The flow reads each corner's wire capacitance as sign-off does (1.12 times the
-  extraction rules' at the slow corner, 0.88 at the fast), and on the partition's routed layout
-  its timing then equals sign-off's (eco-trial-01). The ECO stage repairs the functional mode,
-  then the shift mode's hold, and routes every net again within its global route; a second round
-  repairs slew (every net to 1.0 ns at the partition, 1.5 ns at the top, each library limit less
-  10%), setup and hold once more on that routed layout's own extraction, and like the first
-  round repairs the shift mode's hold before it routes again (eco-trial-02), and both levels run
-  that round a third time, the top's with a buffer beside each slow driver of a failing path. At
-  the top the second and third rounds repair setup in one pass without buffering or buffer
-  removal, since every pass that could remove a buffer stopped with GRT-0703 under the
-  incremental global route (engine-route-23). At the top a last round moves any register clock
-  pin over 0.17 ns of slow-corner slew to a tree buffer beside it where one lies within 100 um
-  (`flow/scripts/clock_pin_slew.tcl`), delays the clock of each register that captures a failing
-  setup path by up to three buffers, within the latest register arrival of its clock and within
-  0.55 ns of the partitions' earliest register (`flow/scripts/useful_skew.tcl`); ahead of that,
-  registers whose clock arrives more than 0.55 ns after the partitions' earliest register take
-  it from an earlier net of their branch, and clock nets whose registers come more than 0.55 ns
-  before the partitions' latest register take padding of their own, within the setup slack of
-  the paths that they launch (the core skew target of 0.6 ns, counted flat over both levels);
-  and it repairs hold alone, with 0.10 ns at the SRAM inputs
-  (`flow/scripts/eco_hold.tcl`). A further step of that round, which takes the launch clock of each
-  register on a failing path from an earlier net of its branch, is off at the top (engine-route-26). The finish stage measures the routed layout as the kit's space
-  or notch rule does and fills each place that the router left within one net with a rectangle
-  of the net's own metal (`flow/scripts/notch_patches.tcl`, `flow/scripts/notch_patches.py`),
-  and the GDS is written without dates. In the first round the top's clock tree is balanced once
-  more on the routed extraction (`flow/gse_engine/eco_clock.tcl`; registers that a net's later
-  branches would keep early take a padding chain of their own), SRAM constant inputs get tie
-  cells beside their pins, SRAM inputs that are far from their driver or slow get a buffer beside
-  the pin, and delay cells on paths with less than 0.5 ns of setup slack go before the hold
-  repair puts back what hold needs. At the top the clock muxes' gates take their clock without
-  the tree's buffers ahead of them and their own flops hang behind one buffer
-  (`flow/gse_engine/clock_root.tcl`); in the partition the entry gate sits on the `core_clk`
-  pin's net. A netlist that synthesizes unchanged keeps its date, so a change to comments alone
-  redoes no later stage. At the top the tree stage drives each partition's `scan_clk` pin from a
-  sg13g2_buf_16 beside it, and the last round balances those pins against the `core_clk` pins
-  in shift on the routed extraction (`flow/gse_engine/scan_pin_balance.tcl`). While the tree's
-  cells are legalized, the cells of paths under 1.0 ns of setup slack stay in place
-  (`TREE_HOLD_SLACK`).
-- **RTL freeze.** The RTL was frozen at commit d33ef65. Two timing changes at the top followed,
-  each with a report as its reason (462141d, the counter update over two core cycles; 2f30508,
-  the packet buffer's fetch decision registered a cycle ahead), then the four repairs above, each
-  with a failing bench case as its reason, then a third timing change at the top (d18a40c, the
-  packet queue by pointers), whose reason is engine-route-25's worst path. An RTL change needs a reason from a report, a review
-  or a failing test, given in its commit.
+The earlier RTL (ad79ee3 and older) was signed off at both levels: reasm-route-11 and
+engine-route-21 end in SIGNOFF PASS with every own check passing. Every run is in
+`runs/README.rst`.
+
+## Flow
+
+ORFS synthesizes both levels (`flow/flow.mk`); the project's own Tcl stages do the rest
+(`flow/backend.mk`, `flow/scripts/`, `flow/LEVEL/`). Each stage saves a database, and a stamp of
+its inputs' content decides whether it runs again, so a netlist that synthesizes unchanged redoes
+no later stage. The settings and the run behind each are commented in `flow/LEVEL/config.mk`.
+
+- **Corners.** Every estimate and extraction reads each corner's wire capacitance as sign-off
+  does: 1.12 times the extraction rules' at the slow corner, 0.88 at the fast.
+- **Clock tree.** At the top the clock muxes' gates take their clock without the tree's buffers
+  ahead of them, and their own flops hang behind one buffer (`flow/gse_engine/clock_root.tcl`);
+  the partitions' clock pins have a trunk of their own, each partition's `scan_clk` pin is driven
+  from a sg13g2_buf_16 beside it, and the top's registers are padded to the partitions'. While
+  the tree's cells are legalized, the cells of paths under 1.0 ns of setup slack stay in place
+  (`TREE_HOLD_SLACK`). In the partition the entry gate sits on the `core_clk` pin's net.
+- **ECO rounds** on the routed database, each on the extraction of the layout before it. Each
+  round repairs the functional modes, then the shift mode's hold, and routes every signal wire
+  again within its global route (`flow/scripts/eco_route.tcl`; at the top in two calls of the
+  router, the first of five passes, `ECO_DRT_FIRST_ITERS`).
+  1. Setup, hold and electrical repair with margins. At the top the clock tree is balanced once
+     more on the routed extraction (`flow/gse_engine/eco_clock.tcl`), SRAM constant inputs get
+     tie cells beside their pins, far or slow SRAM inputs get a buffer beside the pin, and delay
+     cells on paths under 0.5 ns of setup slack go before the hold repair.
+  2. Slew (every net to 1.0 ns in the partition, 1.5 ns at the top, each library limit less
+     10%), setup and hold again; at the top in one setup pass without buffering or buffer
+     removal, since a pass that removes a buffer stops with GRT-0703 under the incremental
+     global route.
+  3. As round 2, and at the top a buffer beside each slow driver of a failing path
+     (`flow/scripts/slow_drivers.tcl`).
+  4. At the top only: register clock pins over 0.17 ns of slew move to a tree buffer within
+     100 um (`flow/scripts/clock_pin_slew.tcl`); registers clocked more than 0.55 ns after the
+     partitions' earliest register take an earlier net of their branch, early clock nets are
+     padded, and each register that captures a failing path takes up to three buffers ahead of
+     its clock pin, all within 0.55 ns of the partitions' registers, the core skew target less
+     0.05 ns (`flow/scripts/useful_skew.tcl`); each partition's `scan_clk` pin is balanced against
+     its `core_clk` pin in shift (`flow/gse_engine/scan_pin_balance.tcl`); hold is repaired alone,
+     with 0.10 ns at the SRAM inputs (`flow/scripts/eco_hold.tcl`).
+- **Finish.** Each place that the router left within one net, narrower than the kit's space or
+  notch rule, is filled with the net's own metal (`flow/scripts/notch_patches.tcl`,
+  `flow/scripts/notch_patches.py`); the GDS is written without dates. The partition's timing
+  views are written with the clocks propagated, one corner a session.
+
+**RTL freeze.** The RTL was frozen at d33ef65. Since then it has changed for reasons given in
+each commit: two timing changes at the top with a report as their reason (462141d, the counter
+update over two core cycles; 2f30508, the packet buffer's fetch decision registered a cycle
+ahead), the four repairs above, each with a failing bench case, and a third timing change at the
+top (d18a40c, the packet queue by pointers), whose reason is engine-route-25's worst path.
+
+## Targets
+
+Each target of the requirements, with the figure and the run that measured it.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -154,12 +123,12 @@ Their records and every other run are in `runs/README.rst`.
 | Header to context decision | 6 core cycles | 5 cycles, RTL assertion on every lookup | bench, CI on 7af5951 |
 | CRC-32 update of a 64-bit word | 1 cycle | one-cycle unit, RTL assertion against a byte-serial reference | bench, CI on 7af5951 |
 | Coverage (lines, branches) | 90% | partition 99.3%, 97.3%; top 99.5%, 98.3% | reasm-route-13's sign-off run (partition); CI on 7af5951 (top) |
-| Setup, slow corner with OCV, all modes | 0 ns | partition met, +0.3302 ns (reasm-route-13); top **missed**, -0.2499 ns in func_w (engine-route-25, RTL before d18a40c; flow, sign-off and flat timing agree); the head's top at global route -0.299 ns (engine-route-29) | reasm-route-13's and engine-route-25's sign-off runs; flat-17 |
+| Setup, slow corner with OCV, all modes | 0 ns | partition met, +0.3302 ns (reasm-route-13); top **missed**, -0.2499 ns in func_w (engine-route-25, RTL before d18a40c; flow, sign-off and flat timing agree); the head's top at global route -0.299 ns (engine-route-29 and -31), not laid out past the first ECO round's routing | reasm-route-13's and engine-route-25's sign-off runs; flat-17 |
 | Hold, all corners and modes | 0 ns | partition met, +0.0733 ns (reasm-route-13); top **missed**, -0.252 ns flat in shift at the slow corner inside `u_reasm1` (engine-route-25; sign-off, timing the partitions by their views, reads +0.042 ns) | reasm-route-13's sign-off run; flat-17 |
 | Static IR drop per rail | 1.5% a level | partition 0.035% (VDD), 0.034% (VSS) (reasm-route-13); top 0.135% (VDD), 0.102% (VSS) (engine-route-25) | reasm-route-13's and engine-route-25's sign-off runs |
 | Idle standard-cell power | at most 15% of workload | 8.7% on the final netlists with parasitics (24.89 of 286.01 mW) on engine-route-25; 7.9% on engine-route-21 | idle-power-10 |
 | Core skew | 0.6 ns | **missed**: 1.017 ns slow, 0.674 ns typical, 0.477 ns fast in func_w, flat over both levels (engine-route-25) | flat-17 |
-| Insertion delay from the core clock port | 5.1 ns | 4.916 ns slow, 3.152 ns typical, 2.153 ns fast in func_w (engine-route-25) | flat-17 |
+| Insertion delay from the core clock port | 5.1 ns | 4.916 ns slow, 3.152 ns typical, 2.153 ns fast in func_w (engine-route-25); on the head's routed top before its ECO rounds the packet buffer's read data registers reach 5.544 ns slow (engine-route-29), which the last round's core skew steps address, not yet on a final layout | flat-17 |
 | Utilization at floorplan | 52% at each level | partition 52.2%, top's own area 52.4% | targets check on engine-route-25 (flat-17) |
 | Channels between partitions | under 30 um | 24.96 um | targets check on engine-route-25 (flat-17) |
 
