@@ -227,6 +227,8 @@ partition with reasm-route-13's figures and SIGNOFF PASS (29 checks), the top eq
 engine-route-29 through the first ECO round's repair; that round's routing in two calls left 33
 violations in two dense spots and its antenna reroute stalled in the guide-tiles pass. Its
 figures are that round's at its start (``engine-route-31.rst``).
+``drt-trial-02.rst`` records that round's routing again with the neighbourhood of each violation
+routed anew (``ECO_DRT_CLEAR_MARGIN``, 4823a67): the same violations came back, and it stays off.
 ``skew-trial-01.rst`` records the last ECO round's core skew steps (1814654) tried on
 engine-route-29's routed database.
 ``handoff-01.rst`` records the views of every mode and the flat hand-off constraints, tried on the

@@ -65,6 +65,6 @@ ended clean, and in the round's repaired database. The router reached the same 3
 third call stalled in the guide-tiles pass as engine-route-29's one call had (there after four
 passes, 56 violations). The session was stopped; this layout has no GDS and no sign-off.
 
-What follows: ``ECO_DRT_CLEAR_MARGIN`` (drt-trial-02) takes out the wires of the nets around
-each violation that a call leaves and routes again, every call bounded by
-``ECO_DRT_FIRST_ITERS``.
+Taking out the wires around each violation and routing again (``ECO_DRT_CLEAR_MARGIN``,
+``drt-trial-02.rst``) put the violations back in the same spots between the same nets, which are
+nets that the round changed and that the incremental global route routed anew.

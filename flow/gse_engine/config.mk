@@ -196,4 +196,7 @@ export ROUTE_END_ITER = 12
 # Each ECO round's routing in two calls: engine-route-29's first round, in one call at 14 threads,
 # spent over 100 minutes in one worker of the router's fifth pass (56 violations left); with the
 # first five passes in a call of their own (drt-trial-01, 10 threads) that pass took minutes.
+# On engine-route-31 both calls left 33 violations in two dense spots, between nets that the round
+# changed, and the antenna reroute that followed stalled in its guide-tiles pass: the round does
+# not yet route clean at the top.
 export ECO_DRT_FIRST_ITERS = 5

@@ -32,7 +32,9 @@ edge. The routed partition of reasm-route-13 is in `runs/reasm-route-13_final.pn
   folder, passes global route at -0.299 ns setup and +0.023 ns hold and routes clean, and stops
   in the first ECO round's routing: the router leaves 33 violations in two spots where standard
   cells fill about 90% of the area, then stalls in its guide-tiles pass, as engine-route-29 did
-  at the same step. No layout of the head's top has ECO rounds, GDS or sign-off.
+  at the same step. The violations lie between nets that the round changed and that the
+  incremental global route routed anew, and routing their neighbourhood again puts them back
+  (drt-trial-02). No layout of the head's top has ECO rounds, GDS or sign-off.
 - **Last finished top layout**: engine-route-25 (`runs/engine-route-25.rst`), a build of
   cb33a8d, whose top RTL predates d18a40c. Its whole `signoff run` with `--record` at 89701ed
   ends in **SIGNOFF FAIL** on `slack` alone: func_w setup -0.2499 ns at the slow corner, from
@@ -81,7 +83,9 @@ no later stage. The settings and the run behind each are commented in `flow/LEVE
 - **ECO rounds** on the routed database, each on the extraction of the layout before it. Each
   round repairs the functional modes, then the shift mode's hold, and routes every signal wire
   again within its global route (`flow/scripts/eco_route.tcl`; at the top in two calls of the
-  router, the first of five passes, `ECO_DRT_FIRST_ITERS`).
+  router, the first of five passes, `ECO_DRT_FIRST_ITERS`). A step that routes again the
+  neighbourhood of each violation that a call leaves (`ECO_DRT_CLEAR_MARGIN`, 4823a67) is off:
+  it put the same violations back (`runs/drt-trial-02.rst`).
   1. Setup, hold and electrical repair with margins. At the top the clock tree is balanced once
      more on the routed extraction (`flow/gse_engine/eco_clock.tcl`), SRAM constant inputs get
      tie cells beside their pins, far or slow SRAM inputs get a buffer beside the pin, and delay
